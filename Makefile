@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/layout.mk
 -include flow/flow.mk
 -include checks/checks.mk
+-include tests/proofs/proofs.mk
 
 .PHONY: all synth bench model-test cases equivalence early ci signoff clean
 
