@@ -24,3 +24,9 @@ endef
 define four_state_sim_netlist
 	$(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify > $(3) 2>&1 || (tail -30 $(3); false)
 endef
+
+# Sequential equivalence of the dump engine's changed copy (hold_valid set from reset); gives no answer, kept
+# as the record of why the proof of tests/proofs stands in
+.PHONY: hold-valid-equivalence
+hold-valid-equivalence:
+	tools/hold_valid_equivalence.sh $(BUILD)/equivalence_hold_valid $(THREADS)
