@@ -16,7 +16,9 @@ Each check has a second target, ``check-NAME-fails``, that runs it on a delibera
 only when the check measures its figure and then fails. ``make checks-fails`` runs them all, so every check
 is seen to fail at least once. The broken inputs are made in ``build/checks/`` by ``checks/bad_inputs.py``.
 ``check-missing-inputs``, also part of ``checks-fails``, runs each netlist check and the power check without
-one of its inputs and passes only when the check fails and names that file as missing.
+one of its inputs and passes only when the check fails and names that file as missing. The proof that the
+sign-off's surviving mutant changes no output (``make prove``, with ``make prove-fails`` on a copy that differs
+at the ports) is described in :doc:`verification`.
 
 .. list-table:: Checks
    :header-rows: 1

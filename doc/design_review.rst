@@ -167,8 +167,8 @@ keeps each finding with its fix and the test or run that covers it. Whether a te
      - Three surviving mutants had no better test.
      - minor
      - Bench checks of MOD_EN cleared at the modulator ports and of three words behind a stalled decoder.
-     - ``carrier``, ``telecommand``; the hold-valid survivor is argued equivalent, not proved
-       (:doc:`verification`)
+     - ``carrier``, ``telecommand``; the hold-valid survivor is proved to change no output (``make prove``,
+       run 17, :doc:`verification`)
    * - D8
      - README claims were stale or wrong, the notes left out the test ports, the extra DRC rules and density
        had never run, and the ranging sequences were unchecked against the standard.

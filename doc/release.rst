@@ -90,8 +90,8 @@ from the single runs named.
      - 15, 13
    * - coverage, mutants
      - 90% lines and branches; 85% and 70% of mutants
-     - 98.7%, 97.6%; 100%, 95%
-     - 15
+     - 98.7%, 97.6%; 100%, 95%; the one survivor proved to change no output (after the release)
+     - 15; 17
    * - hand-off views
      - true to the signed-off layout
      - each model within 10 ps of the flat port slack (worst 4.1 ps)
@@ -129,8 +129,6 @@ Open items
   chip's step, over the whole die including the block.
 * The ranging code's component sequences and vote were typed in from the standard. Its text was not found,
   so they are checked for their properties by model tests but not against the standard's tables.
-* The mutant that holds the correlator dump's ``hold_valid`` valid before the first read after reset
-  survives. It is argued equivalent at the ports in :doc:`verification`, not proved.
 * The standby share takes its full load from a window of the standby run, in which ranging is off, so it
   is a bound from above. Glitch power is left out of both windows.
 * The hand-off SPEF scales capacitance only, by 12% each way, as the sign-off does. Resistance is nominal
@@ -139,3 +137,11 @@ Open items
   inputs' recovery. 384 port sides have no flat path to compare with.
 * The locked planned size of 62,000 cells is twice the requirements' estimate of about 31,000. The block
   has 37,794 cells after synthesis and 50,431 placed, so no limit binds.
+
+After the release
+-----------------
+
+* The one surviving mutant of the sign-off's draw (109, the correlator dump's ``hold_valid`` set from reset)
+  is proved to change no output of the block: ``make prove``, run 17 on commit 7014903, described in
+  :doc:`verification`. The proof adds files under ``tests/proofs`` and two CI steps; the RTL, the layout and
+  every view of release 1.0 are unchanged.

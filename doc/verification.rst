@@ -311,7 +311,8 @@ Review findings
    * - D6, a throughput figure that could not fail
      - ``workload`` (throughput measurement)
    * - D7, surviving mutants
-     - ``carrier`` (MOD_EN cleared), ``telecommand`` (three words behind a stalled decoder)
+     - ``carrier`` (MOD_EN cleared), ``telecommand`` (three words behind a stalled decoder); the hold-valid
+       mutant is proved to change no output (``make prove``)
 
 Planted faults
 --------------
@@ -416,14 +417,10 @@ Results
 The runs take about 37 s together, and the build 5 to 15 minutes, depending on the load of the machine.
 
 With these runs the sign-off's mutant check of run 14 caught 30 of the 30 mutants drawn over all modules and
-19 of the 20 drawn in control logic. The survivor (109) holds the
-correlator dump's ``hold_valid`` at 1 before the first accumulator read after reset. We believe it is
-equivalent at the ports, but that rests on an argument, not a proof. The mutant adds one write, in the first
-running clock, of bank 0 word 1 with the unchanged read data. The first round after reset always has
-``first_round`` set, does no dump reads and writes that word again four clocks later with the same data in
-both designs. Window reads need SW_VALID, which stays 0 until the first hand-off. A proof of the reduced
-design with a model checker was stopped after 15 minutes without a result, so the mutant stays listed as a
-survivor.
+19 of the 20 drawn in control logic. The survivor (109) sets the correlator dump's ``hold_valid`` in every
+clock, so that it is 1 before the first accumulator read after a reset. It changes no output of the block:
+``make prove`` proves it (run 17; see the last section). The sign-off still counts it as a survivor, since
+its own proof cuts the banks out and the mutant does change their pins, by one extra write.
 
 The first full run of this bench failed five runs, and each failure led to a fix in the design:
 
@@ -437,3 +434,49 @@ The first full run of this bench failed five runs, and each failure led to a fix
   values dated from before the reset. It now counts clocks since the reset ended.
 * The first CORR window read after a refused one answered SLVERR at once, because the register port took
   the correlator's held ``win_err`` as an answer. The port now waits for ``win_done``.
+
+Proof of the hold-valid mutant
+------------------------------
+
+Inside the block the mutant makes one extra write: in the first clock in which the dump engine runs after a
+reset, it writes word 1 of bank 0 with the stale read data, without a read enable, so the bank's read data
+holds. The first round after a reset writes that word again four clocks later with equal data in both
+designs, and nothing reads bank 0 before: dump reads need a round after the first, and window reads need
+SW_VALID, which the first hand-off sets.
+
+``tests/proofs/dump_miter.sv`` puts the dump engine of the RTL beside a copy changed by
+``tests/proofs/hold_valid_set.patch`` (renamed ``correlator_dump_changed``), each with its two banks. Both
+take the same free inputs in every clock, the reset is held in the first, and the property asks that every
+output of the dump engine agrees in every clock. The banks follow the functional behaviour of the kit's
+256x32 single-port macro, but store only one tracked word, at a bank and address chosen freely at the start;
+a read of any other word returns a free value, the same one to both copies when both read that word in the
+same clock, and the property also asks that the copies never read different data from the tracked word in
+the same clock. The miter's header says why this covers the real banks. Auxiliary invariants are part of
+the same property, so they are proved and not assumed: the registers that never differ, the state before the
+reference's first accumulator read, the write data and bank 0's port registers in the first slots, and the
+tracked word until the first round rewrites it. ``tests/proofs/prove.sh`` builds the miter with Yosys
+(``tests/proofs/miter.ys``) and proves it with ABC's property-directed reachability, which also checks the
+inductive invariant that it finds once more on its own. It passes only on that proof; a counterexample, a
+time-out (30 minutes) or any other end fails.
+
+Run 17, on commit 7014903:
+
+.. code-block:: text
+
+   proof hold_valid_set: 3780 inputs, 909 registers
+   proof hold_valid_set: property proved in 122 s, inductive invariant of 4412 clauses at frame 82, checked again on its own
+
+``make prove-fails`` runs the same proof on ``tests/proofs/read_never_deferred.patch``, a copy that never
+defers its accumulator read out of a slot that holds the phase's pass and so differs at the ports, and passes
+only when the proof reports a counterexample (``FIGURE counterexample_frame 2``). Both targets run in CI.
+
+The proof rests on these assumptions. The banks behave as the kit's functional Verilog model says, with the
+bit mask all ones and BIST off. The dump engine and its banks share one clock, as both run on the gated range
+clock. Resets, like every input, are sampled at the clock, so a reset pulse between two edges is taken as a
+reset held across the next edge; both designs see the same. The proof covers the dump engine with its banks;
+the rest of the block is the same in both designs, and the banks connect to the dump engine alone, so the
+block's outputs agree too.
+
+The equivalence check was tried first on the same question: the dump engine with its banks built as
+registers against the changed copy's netlist, from reset (``make hold-valid-equivalence``). It gave no answer
+within its budget of 1,200 s (``tools/README.rst``), so the proof above stands in for it.

@@ -22,3 +22,4 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc_count,cell_
 11_try2_metal5_offset,2026-12-20,037d815,route,0.484,0.00,0.068,0,684,,failed: Metal5 straps 1.4 um wide but centred 1.19 um above a rail; 684 Metal5 spacing markers left by the router on the supply nets,11_try2_metal5_offset.rst
 13_try1_antenna_paths,2026-12-21,26f1853,gds,,,,,,,"failed: the stricter antenna deck ran 23 minutes but wrote no report, KLayout taking the relative report path from the GDS's folder; the counter failed on the missing report",13_antenna_strict.rst
 16a_throughput_fault,2026-12-21,19d7fa2,bench,,,,,,,bench workload run with the planted sample-skipping correlator: FIGURE clocks_per_sample 16 against 8,16a_throughput_fault.rst
+17_mutant_proof,2026-12-21,7014903,rtl proof,,,,,,,"make prove: the hold-valid mutant proved to change no output (PDR, 122 s, invariant of 4412 clauses); make prove-fails: counterexample in frame 2 on a copy that differs at the ports",17_mutant_proof.rst
