@@ -26,3 +26,8 @@ conjunction was inductive, and the proof above took two minutes.
 The equivalence check of the same engine and banks (the banks built as 16,384 registers) gave no answer at
 its budget of 1,200 s, in a run by hand before ``make hold-valid-equivalence`` was written and again in that
 target; ``tools/README.rst`` has the excerpt.
+
+A probe after the run, with a patch not kept in the repository (the stored word never added, so a second round
+overwrites instead of accumulating), gave a counterexample in frame 317, about the clock of the second round's first accumulating write, where
+the copies' write data first differ; so the proof reaches states a full round of 312 clocks deep. Which part
+of the property the counterexample breaks was not looked at.
