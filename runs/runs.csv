@@ -23,3 +23,7 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc_count,cell_
 13_try1_antenna_paths,2026-12-21,26f1853,gds,,,,,,,"failed: the stricter antenna deck ran 23 minutes but wrote no report, KLayout taking the relative report path from the GDS's folder; the counter failed on the missing report",13_antenna_strict.rst
 16a_throughput_fault,2026-12-21,19d7fa2,bench,,,,,,,bench workload run with the planted sample-skipping correlator: FIGURE clocks_per_sample 16 against 8,16a_throughput_fault.rst
 17_mutant_proof,2026-12-21,7014903,rtl proof,,,,,,,"make prove: the hold-valid mutant proved to change no output (PDR, 122 s, invariant of 4412 clauses); make prove-fails: counterexample in frame 2 on a copy that differs at the ports",17_mutant_proof.rst
+17_try1_outputs_only,2026-12-21,50fe14f,rtl proof,,,,,,,"failed: miter with outputs and tracked word only, ten separate properties; PDR past frame 250 without an answer, stopped",17_mutant_proof.rst
+17_try2_separate_invariants,2026-12-21,50fe14f,rtl proof,,,,,,,"failed: invariants added as separate properties, each proved alone; stopped after five minutes without an answer",17_mutant_proof.rst
+17_try3_induction_cex,2026-12-21,50fe14f,rtl proof,,,,,,,"failed: one conjunction; one-step induction of the word-level design gave a counterexample (hold_phase out of range in the first slots), mended in the invariants",17_mutant_proof.rst
+17a_equivalence_attempt,2026-12-21,7014903,rtl equivalence,,,,,,,"failed: sequential equivalence of the dump engine and banks against the changed copy ended with no answer at its 1200 s budget (exit 2), by hand and by make hold-valid-equivalence; the proof stands in",17_mutant_proof.rst
