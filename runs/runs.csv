@@ -46,3 +46,4 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc_count,cell_
 23a_layout_extras,2026-12-21,9993a2a,sign-off,,,,,,,"on run 23's layout: IR drop fed only at the straps' ends 0.24% (2.85 mV); the stricter antenna deck 0 markers; main and extra DRC rules 0 markers, density 56 minimum-density markers (no fill)",23a_layout_extras.rst
 24_release_signoff,2026-12-21,7be8369,sign-off,0.285,0.00,0.055,,0,917252,"release 1.1: make signoff on a clean checkout, SIGNOFF PASS with the record; DEF equal to run 23's",24_25_release_signoff.rst
 25_release_bars,2026-12-21,7be8369,sign-off,0.285,0.00,0.055,,0,917252,"release 1.1: signoff run --release, SIGNOFF PASS, 12 of 12 faults caught",24_25_release_signoff.rst
+26_mutant_91_bridge,2026-12-21,2aff100,rtl proof,,,,,,,"mutant 91 proved to change no output: the core bridge against the copy, result_error compared only with result_valid, proved by PDR in 0.3 s (invariant of 404 clauses); the AXI slave takes result_error only with result_valid, proved in 8.8 s (1,920 clauses); make prove-bridge-fails: counterexamples in frames 2 and 8 on copies that differ where compared",26_mutant_91_bridge.rst
