@@ -456,3 +456,71 @@ turned SNAP0 joins the TopMetal1 straps with via stacks. The block's supply pins
 The chip's TopMetal2 rails are assumed every 100 um for each net, and their crossings with our straps are the
 feed points of the IR-drop analysis, so the 3% limit on each rail is judged against a realistic feed.
 :doc:`integration` gives the drop at that feed and at a sparser one.
+
+Release 1.2: the level interrupt by ECO
+---------------------------------------
+
+Release 1.2 adds the telecommand FIFO level interrupt of :doc:`interface` (TC_CFG.LEVEL_THRESH,
+IRQ_STATUS.TC_LEVEL and IRQ_ENABLE bit 5) to release 1.1's routed database, as a block owner changes a block
+after hand-off. Release 1.1's RTL, constraints, testbench and test cases stay frozen, and so do the flow's
+stage scripts, so ``make`` still rebuilds release 1.1's database byte for byte. The change lives in
+``eco/``: the RTL and testbench changes as patches, which ``make eco-src`` applies with ``patch -p1`` to a
+copy of the frozen sources in ``build/eco/src``.
+
+RTL change
+~~~~~~~~~~
+
+The FIFO compares its level with the threshold and raises ``level_event`` for the one clock in which an
+accepted push without a word taken by the decoder meets a level of LEVEL_THRESH - 1 (a register of one bit
+in ``tc_fifo``). The core registers gain the nine LEVEL_THRESH bits on the telecommand page, written with
+byte strobes 0 and 1 and read back in TC_CFG. The core bridge takes the pulse as a sixth event like
+TC_OVERFLOW, on its rising edge, so its event registers grow by one bit each, and so do the bus side's
+``events_seen``, IRQ_STATUS and IRQ_ENABLE. VERSION [31:16] reads 0x0002. No port changes.
+
+How the patch reaches the database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so we derive one. The patched RTL is synthesized with the frozen
+script and constraints (``build/eco/synth/xpdr.v``, the sign-off's ``files.synth``). ``flow/eco_patch.py``
+then reads that netlist and release 1.1's routed netlist, cuts both at their registers, ports and macros,
+which keep their names, and turns both into one and-inverter graph. ABC's SAT sweeping (``fraig``) merges
+every pair of nodes that it proves equal. A register whose next state (its data under the enables of its
+clock gates) or reset has no proved equal is changed, and one that the routed netlist lacks is new. For each
+of them, and for each clock gate whose enable changed, the script copies the new netlist's fan-in cone and
+stops at every net that has a proved equal in the routed netlist, so the old logic is reused wherever it
+already computes the value. The first run of the script gave 13 changed registers (``result_data[12:4]``
+of the core bridge for the TC_CFG read, ``read_data`` bits 5, 16 and 17 and ``irq`` of the bus side), 16 new
+registers, the enables of two clock gates (the bridge's event gate and the bus side's register gate), 160
+logic cells and 134 reused nets.
+
+The ECO stage (``flow/eco.tcl``) reads ``build/flow/final.odb`` and runs the patch as database edits by name.
+It disconnects the data pins of the changed registers and the enables of the two gates, connects the copied
+cones, and sweeps the cells whose outputs then load nothing (the old read multiplexer bits and their buffers
+and diodes). A net whose pins changed loses its wires.
+
+New registers join the clock tree as leaves. A register behind a gate that clocks a few registers goes among
+those registers first. Every new register is then hung on the leaf net of its clock nearest to it that drives
+fewer than 8 sinks, the library's fanout limit, so no tree cell moves or is added. The only new clock gate
+the patch could need would take its test pin from the nearest gate's net, but this patch needs none. Each new
+register is a scan flop inserted into the chain of its own clock after the nearest chain flop, taking that
+flop's scan enable. The stage writes the new chain list for the scan shift check.
+
+Every start cell is locked while ``detailed_placement`` legalizes the new ones, and set back afterwards, so no
+start cell moves. Global routing runs incrementally on the changed nets. Repair (``repair_design``,
+``repair_timing`` for setup and then for hold with 0.05 ns of margin) runs with every start cell marked don't
+touch, so it sizes and buffers only new cells and the nets they load, and the new buffers are legalized with
+the start cells locked again. Antenna diodes are added on the rerouted nets as in the flow. The flow's own
+routing stage (detailed routing and its antenna rounds) and finishing stage (fill, the final database,
+netlist, DEF and parasitics) then run unchanged on the ECO's database in ``build/eco``, and the GDS is merged
+as in the flow.
+
+Checks of the ECO
+~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration ``signoff/xpdr_eco1.toml`` (run name ``xpdr-eco1``) includes the locked limits
+of ``xpdr``, takes its design and bench from the patched copy and its synthesis netlist from the patched RTL,
+and compares the final layout with release 1.1's rebuilt routed database in a ``[frozen]`` table (ports, pins,
+pin order, outline, placement and clock tree). The cells that the sweep removes and the new clock sinks are
+its only exceptions. Its goals are the workload power of at most 52.0 mW, as at release 1.1, and a bound on
+the added cells. The equivalence check proves the routed netlist against the patched RTL's synthesis, and
+every target of release 1.1 is judged again on the ECO's layout.
