@@ -5,6 +5,7 @@ PYTHON ?= python3
 CHECKS_BUILD ?= build/checks
 ROUTED_NETLIST ?= build/flow/final.v
 SCAN_CHAINS ?= build/flow/scan_chains.txt
+CHECKS_DESIGN ?= design.json
 EXPECT_MISS = checks/expect_miss
 EXPECT_MISSING = checks/expect_missing
 
@@ -30,10 +31,11 @@ four-state-netlist:
 
 # No control output unknown after reset, on the RTL and on the routed netlist
 check-xcheck:
-	checks/xcheck --build $(CHECKS_BUILD)/xcheck
+	checks/xcheck --design $(CHECKS_DESIGN) --build $(CHECKS_BUILD)/xcheck
 
 check-xcheck-fails:
-	$(EXPECT_MISS) xcheck_unknown_controls checks/xcheck --build $(CHECKS_BUILD)/xcheck +no_core_reset
+	$(EXPECT_MISS) xcheck_unknown_controls checks/xcheck --design $(CHECKS_DESIGN) --build $(CHECKS_BUILD)/xcheck \
+	  +no_core_reset
 
 check-xcheck-netlist:
 	$(call need,$(ROUTED_NETLIST),the routed netlist)
@@ -93,25 +95,29 @@ check-scan-shift-fails:
 
 # Standby and full-load power from the sign-off's power analysis of the routed layout, each over its window of
 # the standby run (signoff/xpdr_window_standby.toml and _full.toml). The two runs can go side by side (make -j 2).
+# SIGNOFF_CONFIG, SIGNOFF_LAYOUT and SIDE_PREFIX choose the configuration, its routed DEF and the report folders.
+SIGNOFF_CONFIG ?= signoff/xpdr.toml
+SIGNOFF_LAYOUT ?= build/flow/final.def
+SIDE_PREFIX ?= build/signoff_
 POWER_WINDOWS = standby full
-POWER_REPORTS = $(POWER_WINDOWS:%=build/signoff_%/report.json)
-POWER_INPUTS = signoff/xpdr.toml design.json $(wildcard build/flow/final.def tb/* tests/cases/standby/*)
+POWER_REPORTS = $(POWER_WINDOWS:%=$(SIDE_PREFIX)%/report.json)
+POWER_INPUTS = $(SIGNOFF_CONFIG) $(CHECKS_DESIGN) $(wildcard $(SIGNOFF_LAYOUT) tb/* tests/cases/standby/*)
 POWER_THREADS ?= 4
 
-power-standby: build/signoff_standby/report.json
-power-full: build/signoff_full/report.json
+power-standby: $(SIDE_PREFIX)standby/report.json
+power-full: $(SIDE_PREFIX)full/report.json
 
-$(POWER_REPORTS): build/signoff_%/report.json: signoff/xpdr_window_%.toml $(POWER_INPUTS)
-	$(call need,build/flow/final.def,the routed layout)
-	signoff run signoff/xpdr.toml --only power -D window=$* -j $(POWER_THREADS) --out build/signoff_$*
+$(POWER_REPORTS): $(SIDE_PREFIX)%/report.json: signoff/xpdr_window_%.toml $(POWER_INPUTS)
+	$(call need,$(SIGNOFF_LAYOUT),the routed layout)
+	signoff run $(SIGNOFF_CONFIG) --only power -D window=$* -j $(POWER_THREADS) --out $(SIDE_PREFIX)$*
 
 check-power: $(POWER_REPORTS)
-	$(PYTHON) checks/power.py --standby build/signoff_standby/report.json --full build/signoff_full/report.json
+	$(PYTHON) checks/power.py --standby $(SIDE_PREFIX)standby/report.json --full $(SIDE_PREFIX)full/report.json
 
 # The bad input swaps the two windows
 check-power-fails: $(POWER_REPORTS)
-	$(EXPECT_MISS) standby_share_pct $(PYTHON) checks/power.py --standby build/signoff_full/report.json \
-	  --full build/signoff_standby/report.json
+	$(EXPECT_MISS) standby_share_pct $(PYTHON) checks/power.py --standby $(SIDE_PREFIX)full/report.json \
+	  --full $(SIDE_PREFIX)standby/report.json
 
 # Every netlist check and the power check stop with the name of a missing input, both at the make target and
 # in the script
@@ -136,13 +142,13 @@ check-missing-inputs:
 # Static IR drop at a sparser chip feed, by default TopMetal2 rails of each net every 200 um (IR_FEED = ends
 # feeds the straps at their ends alone), by the sign-off's own analysis; its limit is the specification's 3%
 IR_FEED ?= 200um
-IR_SPARSE_REPORT = build/signoff_ir_$(IR_FEED)/report.json
+IR_SPARSE_REPORT = $(SIDE_PREFIX)ir_$(IR_FEED)/report.json
 
 ir-sparse: $(IR_SPARSE_REPORT)
 
 $(IR_SPARSE_REPORT): signoff/xpdr_feed_$(IR_FEED).toml $(POWER_INPUTS)
-	$(call need,build/flow/final.def,the routed layout)
-	signoff run signoff/xpdr.toml --only ir -D feed=$(IR_FEED) -j $(POWER_THREADS) --out build/signoff_ir_$(IR_FEED)
+	$(call need,$(SIGNOFF_LAYOUT),the routed layout)
+	signoff run $(SIGNOFF_CONFIG) --only ir -D feed=$(IR_FEED) -j $(POWER_THREADS) --out $(SIDE_PREFIX)ir_$(IR_FEED)
 
 ir-sparse-figure: $(IR_SPARSE_REPORT)
 	$(PYTHON) checks/ir_figure.py $(IR_SPARSE_REPORT) $(IR_FEED)

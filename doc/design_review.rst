@@ -8,7 +8,10 @@ hand-off (constraints, flow, grid, own checks, views, notes and records) without
 come from a review of release 1.0 that split the sign-off's power analysis of its layout by cell kind and
 instance. P1 to P8 come from a review of the recovery plan of release 1.1 (:doc:`specification`, Power),
 which worked cases through the plan and its draft RTL and ran the testbench, a lockstep simulation of the
-draft against 1.0 and a synthesis of the draft. The table keeps each finding with its fix and the test or
+draft against 1.0 and a synthesis of the draft. F1 to F4 come from a review of release 1.1 that read the
+repository and ran nothing. G1 to G10 come from a review of the ECO plan of release 1.2 (:doc:`specification`,
+"Release 1.2: the level interrupt by ECO"), which worked the requests of the new interrupt through the RTL
+patch and the interface page, and the ECO's first trials through its scripts, netlists and layouts. The table keeps each finding with its fix and the test or
 run that covers it. Whether a test passes today is in
 :doc:`verification` and the README.
 
@@ -280,4 +283,109 @@ run that covers it. Whether a test passes today is in
        listed as open.
      - the sign-off's mutants items, runs 22 to 24; :doc:`verification`, section "Mutants of the release
        1.1 design"
-
+   * - F1
+     - The hand-off calls for ECO scripts and a change asked for as an ECO needs its own sign-off, but the
+       flow ended at the final database, so a change after release 1.1 could only be made by a full rebuild
+       that moves every cell.
+     - serious
+     - Release 1.2 adds the level interrupt by ECO on release 1.1's routed database: the patches in
+       ``eco/``, ``flow/eco_patch.py`` and the ECO stage, and ``signoff/xpdr_eco1.toml`` with its
+       ``[frozen]`` table and goals.
+     - the ECO's sign-off runs in :doc:`release`, section "Release 1.2"
+   * - F2
+     - The clock insertion delay grew to 2.3 ns at release 1.1 (root gate, eleven buffers, an inferred gate
+       and one more buffer on the worst path's capture clock).
+     - minor
+     - None in release 1.2, whose ECO keeps the tree: the new registers hang on existing leaves and no tree
+       cell changes. Listed as open.
+     - the sign-off's clock figures of the ECO's layout, equal to release 1.1's
+   * - F3
+     - The README ran to 18.5 kB and its power tables repeated the release page.
+     - minor
+     - The README keeps the design, the picture, the releases and one targets table for releases 1.1 and
+       1.2; the detail is in :doc:`release`.
+     - the README
+   * - F4
+     - Mutant 91 of the core bridge was undecided after 1,200 s of a proof of the whole register block.
+     - minor
+     - A miter of the core bridge alone with ``result_error`` compared only with ``result_valid``, and a
+       proof that the AXI slave takes it only with ``result_valid``: both proved in seconds, and both seen
+       to fail on copies that differ where they compare.
+     - run 26; ``make prove-bridge`` and ``make prove-bridge-fails`` in CI
+   * - G1
+     - With start cells marked don't touch, repair still buffered start nets: after the first trials 494
+       start pins on 150 start nets sat behind new buffers, 119 of those nets feeding no patch cell, because
+       global-route estimates read untouched paths up to 0.5 ns worse than extraction and the setup margin
+       sent repair after them.
+     - serious
+     - Every start net is marked don't touch too during repair; new loads on a start net that would break
+       its limits hang on a tap buffer, whose own net repair may buffer. ``make check-eco-scope`` fails on
+       any start pin off its net that the patch did not rewire.
+     - run 27 (trials e and f); planted fault ``eco_repair_on_start_nets`` (``check-eco-scope``);
+       ``make check-eco-scope-fails``
+   * - G2
+     - A reused value came from the first equal net in file order, so all 13 new core registers took their
+       reset from the root of the core reset tree (16 loads, repaired with wires of about 560 um) and nine of
+       them their scan enable from a net already at 8 loads.
+     - serious
+     - The stage chooses, from the legal places, the nearest equal net with room under the fanout limit that
+       is no input port's net, and the nearest net of the scan enable's tree with room; loads that would
+       still break the limit go behind a tap buffer.
+     - run 27 (trials d and f); planted fault ``eco_first_equal_net`` (the sign-off's electrical check)
+   * - G3
+     - ``eco/`` held no testbench patch, so none of the six new rows of the interface page was tested and
+       the patched bench failed its register run on the new bits.
+     - serious
+     - ``eco/tb.patch``: the register run follows the release 1.2 map and a new run ``tc_level`` tests each
+       new row, written from the interface page.
+     - the ECO's bench check; planted fault ``eco_level_event_on_push``
+   * - G4
+     - Clock leaves and scan neighbours were chosen before legalization, which then moved the registers
+       anchored at one point by up to 131 um, so the clock stubs were longer than the stage reported.
+     - minor
+     - The new cells are legalized first, and leaves, scan neighbours and reused nets are chosen from the
+       legal places.
+     - run 27 (trial d): longest clock stub in the stage's log, axi_clk spread 0.083 ns as at release 1.1
+   * - G5
+     - The project's checks read release 1.1's netlist, chain list and power windows only, and the ECO's
+       netlist with release 1.1's chain list fails the scan shift on 4 of 8 chains.
+     - minor
+     - The checks take the netlist, chain list, design and sign-off configuration as settings, and
+       ``make signoff`` runs them for each release.
+     - the checks of release 1.2 in ``make signoff``
+   * - G6
+     - A pair that the SAT sweep fails to prove counts as a change with no report: with a conflict limit of 5
+       the script found 434 spurious changed registers and would have rewired them onto new cones, which
+       equivalence and the frozen placement would both have passed.
+     - minor
+     - ``flow/eco_patch.py`` compares what it finds with ``eco/changes.txt``, the changes read off the RTL
+       diff, and stops on any difference.
+     - ``make eco-patch-fails``
+   * - G7
+     - Macro input pins were not compared, so a patch that changed an SRAM input would be missed until the
+       sign-off's equivalence check.
+     - minor
+     - Macro input pins are compared like registers' data pins and patched the same way; this patch changes
+       none.
+     - the patch report of run 27
+   * - G8
+     - The interface page said standby entry with the level at the threshold raises no event, but the FIFO
+       takes pushes and the decoder words until the gate closes, so a take and a push during the drain can
+       raise one.
+     - minor
+     - The row now says that an event can be raised between the REQ write and the gate closing, and none in
+       standby or at the exit.
+     - bench run ``tc_level``
+   * - G9
+     - The outcome of thresholds above 256 was not stated; the RTL raises TC_LEVEL at 257 and 258 and never
+       at 259 to 511.
+     - minor
+     - Stated in the interface page.
+     - none: no bench case fills the FIFO to 257
+   * - G10
+     - The added-cells bound was not given, and the cones alone could not give it (404 cells added in the
+       first trials against 176 in the cones).
+     - minor
+     - With G1's fix the repair adds few cells; the goal is 300 cells: the cones' 176, a tap for each of the
+       79 reused nets at most, and a quarter of the cones' cells for repair buffers.
+     - the sign-off's goals item ``cells_added``

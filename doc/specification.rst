@@ -485,34 +485,41 @@ script and constraints (``build/eco/synth/xpdr.v``, the sign-off's ``files.synth
 then reads that netlist and release 1.1's routed netlist, cuts both at their registers, ports and macros,
 which keep their names, and turns both into one and-inverter graph. ABC's SAT sweeping (``fraig``) merges
 every pair of nodes that it proves equal. A register whose next state (its data under the enables of its
-clock gates) or reset has no proved equal is changed, and one that the routed netlist lacks is new. For each
-of them, and for each clock gate whose enable changed, the script copies the new netlist's fan-in cone and
+clock gates) or reset has no proved equal is changed, one that the routed netlist lacks is new, and a macro
+input whose net has no proved equal is changed too. A pair that the sweep fails to prove would count as a
+change, so the script compares what it finds with ``eco/changes.txt``, the list of changes read off the RTL
+diff, and stops on any difference. For each change the script copies the new netlist's fan-in cone and
 stops at every net that has a proved equal in the routed netlist, so the old logic is reused wherever it
-already computes the value. The first run of the script gave 13 changed registers (``result_data[12:4]``
-of the core bridge for the TC_CFG read, ``read_data`` bits 5, 16 and 17 and ``irq`` of the bus side), 16 new
-registers, the enables of two clock gates (the bridge's event gate and the bus side's register gate), 160
-logic cells and 134 reused nets.
+already computes the value. The patch holds 13 changed registers (``result_data[12:4]`` of the core bridge
+for the TC_CFG read, ``read_data`` bits 5, 16 and 17 and ``irq`` of the bus side), 16 new registers, the
+enables of two clock gates (the bridge's event gate and the bus side's register gate), 160 logic cells, and
+loads on 79 nets of the routed design.
 
 The ECO stage (``flow/eco.tcl``) reads ``build/flow/final.odb`` and runs the patch as database edits by name.
 It disconnects the data pins of the changed registers and the enables of the two gates, connects the copied
 cones, and sweeps the cells whose outputs then load nothing (the old read multiplexer bits and their buffers
-and diodes). A net whose pins changed loses its wires.
+and diodes, 84 cells). A net whose pins changed loses its wires.
 
-New registers join the clock tree as leaves. A register behind a gate that clocks a few registers goes among
-those registers first. Every new register is then hung on the leaf net of its clock nearest to it that drives
-fewer than 8 sinks, the library's fanout limit, so no tree cell moves or is added. The only new clock gate
-the patch could need would take its test pin from the nearest gate's net, but this patch needs none. Each new
-register is a scan flop inserted into the chain of its own clock after the nearest chain flop, taking that
-flop's scan enable. The stage writes the new chain list for the scan shift check.
+The new cells are placed by relaxation, each at the weighted mean place of what it connects to, a new
+register behind a gate of a few registers among that gate's registers, and then legalized with every start
+cell locked. From the legal places the stage makes the choices that depend on distance. A reused value is
+taken from the nearest of the routed design's equal nets (a buffered signal has several) whose driver has
+room under the fanout limit of 8 and which is no input port's net. Where the new loads would take the net
+over 8 loads, lie more than 100 um from its driver, or sit on a port's net, they hang on a tap buffer of
+their own, placed between the driver and the loads. New registers join the clock tree as leaves, each on the
+leaf net of its clock nearest to it that drives registers and fewer than 8 sinks, so no tree cell moves or
+is added. Each new register is a scan flop inserted into the chain of its own clock after the nearest chain
+flop, with its scan enable from the nearest net of the scan enable's tree with room. The stage writes the new
+chain list for the scan shift check.
 
-Every start cell is locked while ``detailed_placement`` legalizes the new ones, and set back afterwards, so no
-start cell moves. Global routing runs incrementally on the changed nets. Repair (``repair_design``,
-``repair_timing`` for setup and then for hold with 0.05 ns of margin) runs with every start cell marked don't
-touch, so it sizes and buffers only new cells and the nets they load, and the new buffers are legalized with
-the start cells locked again. Antenna diodes are added on the rerouted nets as in the flow. The flow's own
-routing stage (detailed routing and its antenna rounds) and finishing stage (fill, the final database,
-netlist, DEF and parasitics) then run unchanged on the ECO's database in ``build/eco``, and the GDS is merged
-as in the flow.
+Global routing runs incrementally on the changed nets. Repair (``repair_design``, ``repair_timing`` for setup
+with 0.3 ns of margin and then for hold with 0.05 ns) runs with every start cell and every start net marked
+don't touch. Global-route estimates read untouched paths up to 0.5 ns worse than extraction, so repair acting
+on the whole design would rebuffer frozen logic far from the patch. It sizes and buffers only new cells and
+new nets, and the new buffers are legalized with the start cells locked again. Antenna diodes are added on the
+rerouted nets as in the flow. The flow's own routing stage (detailed routing and its antenna rounds) and
+finishing stage (fill, the final database, netlist, DEF and parasitics) then run unchanged on the ECO's
+database in ``build/eco``, and the GDS is merged as in the flow.
 
 Checks of the ECO
 ~~~~~~~~~~~~~~~~~
@@ -521,6 +528,10 @@ The ECO's sign-off configuration ``signoff/xpdr_eco1.toml`` (run name ``xpdr-eco
 of ``xpdr``, takes its design and bench from the patched copy and its synthesis netlist from the patched RTL,
 and compares the final layout with release 1.1's rebuilt routed database in a ``[frozen]`` table (ports, pins,
 pin order, outline, placement and clock tree). The cells that the sweep removes and the new clock sinks are
-its only exceptions. Its goals are the workload power of at most 52.0 mW, as at release 1.1, and a bound on
-the added cells. The equivalence check proves the routed netlist against the patched RTL's synthesis, and
-every target of release 1.1 is judged again on the ECO's layout.
+its only exceptions, listed by the ECO stage and kept in ``signoff/xpdr_eco1_frozen.toml``, which must equal
+the list just built. Its goals are the workload power of at most 52.0 mW, as at release 1.1, and at most 300
+added cells: the cones' 176 cells, a tap for each of the 79 reused nets at most, and repair buffers up to a
+quarter of the cones' cells. The equivalence check proves the routed netlist against the patched RTL's
+synthesis, and every target of release 1.1 is judged again on the ECO's layout. ``make check-eco-scope``
+reads both routed netlists and fails when a start cell is missing or resized or a start pin has left its net,
+other than the pins that the patch rewires.

@@ -74,9 +74,11 @@ $(FLOW_BUILD)/final.odb: flow/finish.tcl $(FLOW_CHECKS) $(FLOW_BUILD)/11_route.o
 	$(call layout_run,finish)
 
 # GDS merge in KLayout with the platform's technology and layer files, read in place
+merge_gds = klayout -b -r flow/merge_gds.py -rd def=$(FLOW_BUILD)/final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
+  -rd sram_dir=$(SRAM_DIR) > $(FLOW_BUILD)/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/gds.log; rm -f $@; false)
+
 $(FLOW_BUILD)/final.gds: flow/merge_gds.py $(FLOW_BUILD)/final.odb
-	klayout -b -r flow/merge_gds.py -rd def=$(FLOW_BUILD)/final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
-	  -rd sram_dir=$(SRAM_DIR) > $(FLOW_BUILD)/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/gds.log; rm -f $@; false)
+	$(merge_gds)
 
 # Floorplan and scan targets on the placed design, and the same check seen to fail on a wrong floorplan
 FLOW_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
@@ -123,9 +125,11 @@ ir-sources: $(FLOW_BUILD)/final.odb
 	$(PYTHON) flow/ir_sources.py $(FLOW_BUILD)/final.def signoff/xpdr_feed_200um.toml --rail-pitch 200
 	$(PYTHON) flow/ir_sources.py $(FLOW_BUILD)/final.def signoff/xpdr_feed_ends.toml --ends
 
-# Hand-off views of the routed block for chip integration
+# Hand-off views of the routed block for chip integration: release 1.2's, from the ECO's database, unless
+# VIEWS_LAYOUT names another layout folder (build/flow for release 1.1) with its sign-off timing folder
+VIEWS_LAYOUT ?= build/eco
 VIEWS_BUILD ?= build/views
-VIEWS_TIMING ?= build/signoff/xpdr/timing
+VIEWS_TIMING ?= build/signoff/xpdr-eco1/timing
 VIEWS_MODES = func shift
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_LIBERTY = $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS_BUILD)/xpdr_$(mode)_%.lib))
@@ -140,19 +144,19 @@ export VIEWS_BUILD
 
 views: $(VIEWS)
 
-$(VIEWS_BUILD)/xpdr.gds: $(FLOW_BUILD)/final.gds
+$(VIEWS_BUILD)/xpdr.gds: $(VIEWS_LAYOUT)/final.gds
 	mkdir -p $(@D) && cp $< $@
 
-$(VIEWS_BUILD)/xpdr.v: $(FLOW_BUILD)/final.odb
-	mkdir -p $(@D) && cp $(FLOW_BUILD)/final.v $@
+$(VIEWS_BUILD)/xpdr.v: $(VIEWS_LAYOUT)/final.odb
+	mkdir -p $(@D) && cp $(VIEWS_LAYOUT)/final.v $@
 
-$(VIEWS_BUILD)/xpdr.lef: flow/views.tcl $(FLOW_BUILD)/final.odb
+$(VIEWS_BUILD)/xpdr.lef: flow/views.tcl $(VIEWS_LAYOUT)/final.odb
 	$(call layout_run,views,$(VIEWS_BUILD)/views.log)
 
 # Parasitics as the sign-off extracts them, in OpenROAD from the routed DEF: the layout tool's own extraction
 # gives other values
 $(VIEWS_SPEF): LAYOUT_TOOL = openroad
-$(VIEWS_SPEF) &: flow/views_parasitics.tcl flow/libraries.tcl $(FLOW_BUILD)/final.odb
+$(VIEWS_SPEF) &: flow/views_parasitics.tcl flow/libraries.tcl $(VIEWS_LAYOUT)/final.odb
 	$(call layout_run,views_parasitics,$(VIEWS_BUILD)/parasitics.log)
 
 # The timing models' constraints leave out the port drivers, which the model would count into every arc
@@ -178,6 +182,9 @@ $(VIEWS_BUILD)/xpdr_%.sdc: constraints/%.sdc flow/views_mode.tcl $(VIEWS_SESSION
 # a slow-corner model built on nominal capacitance.
 VIEWS_CHECK = $(PYTHON) flow/check_views.py --views $(VIEWS_BUILD) --timing $(VIEWS_TIMING)
 VIEWS_BAD = $(VIEWS_BUILD)/bad
+
+# The view scripts read the layout from FLOW_BUILD
+$(VIEWS) $(VIEWS_BAD)/xpdr_func_slow_1p08V_125C.lib: private FLOW_BUILD = $(VIEWS_LAYOUT)
 
 check-views: $(VIEWS)
 	$(VIEWS_CHECK)

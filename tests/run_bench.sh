@@ -4,25 +4,27 @@ set -u
 
 cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench}
-runs=(workload standby reset_core reset_axi carrier telecommand ranging registers snapshot)
+design=${BENCH_DESIGN:-design.json}
+mapfile -t runs < <(python3 -c 'import json, sys; [print(p.split("=", 1)[1]) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design")
 if [ $# -gt 0 ]; then
     runs=("$@")
 fi
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+bench_dir=$(dirname "$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["files"][0])' "$design")")
 
 mkdir -p "$build"
 start=$(date +%s.%N)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 \
-        +define+FUNCTIONAL --top-module xpdr_tb -Itb -y rtl --Mdir "$build/obj" -o ../xpdr_tb \
+        +define+FUNCTIONAL --top-module xpdr_tb -I"$bench_dir" -y "$(dirname "${rtl[0]}")" --Mdir "$build/obj" -o ../xpdr_tb \
         "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
         "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
         "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
         "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
         "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
-        "${rtl[@]}" tb/xpdr_tb.sv > "$build/build.log" 2>&1; then
+        "${rtl[@]}" "$bench_dir/xpdr_tb.sv" > "$build/build.log" 2>&1; then
     tail -20 "$build/build.log"
     echo "build failed, see $build/build.log"
     echo "0 passed, ${#runs[@]} failed"
