@@ -41,6 +41,7 @@ def main():
     parser.add_argument("--start", required=True)
     parser.add_argument("--eco", required=True)
     parser.add_argument("--changes", required=True)
+    parser.add_argument("--write-added", help="write the names of the added cells to this file")
     args = parser.parse_args()
     start = read(args.start)
     eco = read(args.eco)
@@ -78,8 +79,11 @@ def main():
             new_net = eco_pins.get(pin)
             if new_net != old_net and f"{name}/{pin}" not in rewired:
                 moved.append(f"{name}/{pin} {old_net} -> {new_net}")
-    added = len(set(eco) - set(start))
-    print(f"eco_scope: {len(start)} start cells, {len(removed)} removed by the ECO, {added} added")
+    added = sorted(set(eco) - set(start))
+    if args.write_added:
+        with open(args.write_added, "w") as out:
+            out.write("".join(f"{name}\n" for name in added))
+    print(f"eco_scope: {len(start)} start cells, {len(removed)} removed by the ECO, {len(added)} added")
     for kind, items in (("missing", missing), ("resized", resized), ("moved off its net", moved)):
         for item in items[:10]:
             print(f"eco_scope: {kind}: {item}")

@@ -386,6 +386,6 @@ run that covers it. Whether a test passes today is in
      - The added-cells bound was not given, and the cones alone could not give it (404 cells added in the
        first trials against 176 in the cones).
      - minor
-     - With G1's fix the repair adds few cells; the goal is 300 cells: the cones' 176, a tap for each of the
-       79 reused nets at most, and a quarter of the cones' cells for repair buffers.
+     - With G1's fix the repair adds few cells; the goal is 412 cells: the cones' 176, a tap for each of the
+       192 reused nets at most, and a quarter of the cones' cells for repair buffers.
      - the sign-off's goals item ``cells_added``

@@ -493,7 +493,7 @@ stops at every net that has a proved equal in the routed netlist, so the old log
 already computes the value. The patch holds 13 changed registers (``result_data[12:4]`` of the core bridge
 for the TC_CFG read, ``read_data`` bits 5, 16 and 17 and ``irq`` of the bus side), 16 new registers, the
 enables of two clock gates (the bridge's event gate and the bus side's register gate), 160 logic cells, and
-loads on 79 nets of the routed design.
+loads on 192 nets of the routed design.
 
 The ECO stage (``flow/eco.tcl``) reads ``build/flow/final.odb`` and runs the patch as database edits by name.
 It disconnects the data pins of the changed registers and the enables of the two gates, connects the copied
@@ -529,8 +529,8 @@ of ``xpdr``, takes its design and bench from the patched copy and its synthesis 
 and compares the final layout with release 1.1's rebuilt routed database in a ``[frozen]`` table (ports, pins,
 pin order, outline, placement and clock tree). The cells that the sweep removes and the new clock sinks are
 its only exceptions, listed by the ECO stage and kept in ``signoff/xpdr_eco1_frozen.toml``, which must equal
-the list just built. Its goals are the workload power of at most 52.0 mW, as at release 1.1, and at most 300
-added cells: the cones' 176 cells, a tap for each of the 79 reused nets at most, and repair buffers up to a
+the list just built. Its goals are the workload power of at most 52.0 mW, as at release 1.1, and at most 412
+added cells: the cones' 176 cells, a tap for each of the 192 reused nets at most, and repair buffers up to a
 quarter of the cones' cells. The equivalence check proves the routed netlist against the patched RTL's
 synthesis, and every target of release 1.1 is judged again on the ECO's layout. ``make check-eco-scope``
 reads both routed netlists and fails when a start cell is missing or resized or a start pin has left its net,

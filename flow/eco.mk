@@ -92,3 +92,11 @@ check-eco-scope-fails:
 	mkdir -p $(ECO_BUILD)/scope_bad
 	sed '0,/\.D([^)]*)/s//.D(eco_bad_net)/' $(ECO_BUILD)/final.v > $(ECO_BUILD)/scope_bad/final.v
 	checks/expect_miss eco_start_pins_moved $(ECO_SCOPE) --eco $(ECO_BUILD)/scope_bad/final.v
+
+# Picture of the ECO's layout with the cells that it added marked, for the release page
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final.gds
+	$(ECO_SCOPE) --eco $(ECO_BUILD)/final.v --write-added $(ECO_BUILD)/added_cells.txt
+	klayout -b -r flow/picture_marked.py -rd gds=$(ECO_BUILD)/final.gds -rd def=$(ECO_BUILD)/final.def \
+	  -rd cells=$(ECO_BUILD)/added_cells.txt -rd png=doc/xpdr_eco1_layout.png -rd width=640 \
+	  > $(ECO_BUILD)/picture.log 2>&1 || (tail -5 $(ECO_BUILD)/picture.log; false)

@@ -701,19 +701,6 @@ class Patch:
             self.memo[net] = result
             return result
         driver = self.new.driver.get(net)
-        if driver and driver[0] == 'port':
-            result = self.old_port_net(driver[1])
-            self.memo[net] = result
-            return result
-        if driver and self.new.cell(driver[0])['flop']:
-            key = register_key(driver[0])
-            if key in self.old.registers:
-                result = self.old.pin_net(self.old.registers[key], driver[1])
-            else:
-                result = self.memo.setdefault(net, self.name('net'))
-                self.new_nets.append(result)
-            self.memo[net] = result
-            return result
         literal = self.literal('new', net)
         if literal in (0, 1):
             result = self.tie(literal == 1)
@@ -730,6 +717,19 @@ class Patch:
             self.reused.add(source)
             self.choices[source] = self.equal[literal ^ 1]
             result = self.cell('sg13g2_inv_1', {'A': source}, 'Y')
+            self.memo[net] = result
+            return result
+        if driver and driver[0] == 'port':
+            result = self.old_port_net(driver[1])
+            self.memo[net] = result
+            return result
+        if driver and self.new.cell(driver[0])['flop']:
+            key = register_key(driver[0])
+            if key in self.old.registers:
+                result = self.old.pin_net(self.old.registers[key], driver[1])
+            else:
+                result = self.memo.setdefault(net, self.name('net'))
+                self.new_nets.append(result)
             self.memo[net] = result
             return result
         if driver is None:

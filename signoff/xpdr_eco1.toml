@@ -26,10 +26,10 @@ figure = "power_mw"
 max = 52.0
 
 # Added cells: the patched cones' 176 cells (160 logic cells and 16 registers), at most one tap buffer for each
-# of the 79 reused nets that they load, and repair buffers on the new nets up to a quarter of the cones' cells
+# of the 192 routed nets that they reuse, and repair buffers on the new nets up to a quarter of the cones' cells
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 412
 
 [files]
 synth = "build/eco/synth/xpdr.v"
