@@ -9,7 +9,9 @@ runs them all.
 
 The netlist checks read the routed netlist ``build/flow/final.v`` (``ROUTED_NETLIST``) and the chain file
 ``build/flow/scan_chains.txt`` (``SCAN_CHAINS``). There is no fallback to the placed or the synthesized
-netlist. A target whose input is missing stops with ``checks: missing FILE`` before its script starts, and the
+netlist. For release 1.2 ``make signoff`` runs the same checks on the ECO's netlist and chain file in
+``build/eco``, with the patched copy's design (``CHECKS_DESIGN``) and the ECO's sign-off configuration for the
+power windows (``SIGNOFF_CONFIG``). A target whose input is missing stops with ``checks: missing FILE`` before its script starts, and the
 scripts stop in the same way when called by hand.
 
 Each check has a second target, ``check-NAME-fails``, that runs it on a deliberately broken input and succeeds
@@ -66,6 +68,16 @@ at the ports) is described in :doc:`verification`.
        (:doc:`integration`)
      - ``views_port_mismatches``: 0 within 10 ps, ``views_pin_mismatches``: 0, ``views_top_metal_open``: 0
      - a pin left out of the LEF, TopMetal1 open, a slow model built on nominal capacitance
+   * - ``check-eco-scope``
+     - release 1.1's routed netlist against the ECO's: every start cell present with its cell, and every
+       start pin on its net but those that the patch rewires
+     - ``eco_start_cells_missing``, ``eco_start_cells_resized``, ``eco_start_pins_moved``: 0
+     - a start register's data pin moved onto a new net
+   * - ``eco-patch``
+     - the changed and new registers, gates and macro pins that ``flow/eco_patch.py`` finds, against the list
+       read off the RTL diff (``eco/changes.txt``)
+     - ``eco_changes_unexpected``: 0
+     - the list without the level event's register
 
 Reset check
 -----------

@@ -100,3 +100,6 @@ eco-picture: $(ECO_BUILD)/final.gds
 	klayout -b -r flow/picture_marked.py -rd gds=$(ECO_BUILD)/final.gds -rd def=$(ECO_BUILD)/final.def \
 	  -rd cells=$(ECO_BUILD)/added_cells.txt -rd png=doc/xpdr_eco1_layout.png -rd width=640 \
 	  > $(ECO_BUILD)/picture.log 2>&1 || (tail -5 $(ECO_BUILD)/picture.log; false)
+
+# The ECO's own checks join the project's list of checks seen to fail
+checks-fails: check-eco-scope-fails eco-patch-fails

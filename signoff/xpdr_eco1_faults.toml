@@ -19,3 +19,11 @@ build = "make build/eco/final.odb build/eco/final.gds -o build/flow/final.odb -o
 needs = ["build/flow/final.odb", "build/flow/final.v", "build/flow/scan_chains.txt", "build/eco/patch/patch.tcl"]
 fails = "electrical"
 release = true
+
+# G3: the level event ignores a word taken in the clock of the push
+[[fault]]
+name = "eco_level_event_on_push"
+patch = "tests/faults/eco_level_event_on_push.patch"
+build = "make eco-src"
+fails = "bench"
+release = true
