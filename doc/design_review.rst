@@ -279,8 +279,8 @@ run that covers it. Whether a test passes today is in
      - The sign-off's mutant check on the design of release 1.1: 30 of 30 and 18 of 20 caught. Of its two
        survivors, 108 is release 1.0's hold-valid mutant, which ``make prove`` proves. 91 sets the core
        bridge's ``result_error`` early while a correlator window read is outstanding; by a reading of the RTL
-       it changes no output, the unit bench does not catch it, and a proof gave no answer in 1,200 s. It is
-       listed as open.
+       it changes no output, the unit bench does not catch it, and a proof of the register block gave no
+       answer in 1,200 s. Run 26 proved it by a miter of the core bridge alone (row F4).
      - the sign-off's mutants items, runs 22 to 24; :doc:`verification`, section "Mutants of the release
        1.1 design"
    * - F1

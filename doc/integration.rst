@@ -124,8 +124,11 @@ steady for several shift periods around each change, so the chip must not switch
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into ``build/views``, and
-``make check-views`` reads each back. The views were built and checked in the release run.
+``make views`` builds the hand-off views of release 1.2 from the ECO's routed database into ``build/views``,
+and ``make check-views`` reads each back; ``make signoff`` also builds release 1.1's views, from its own
+database, into ``build/views_1.1``. Release 1.2 changes no port, pin or pin place, only the register map (the
+interface page marks what release 1.1 lacks), so a chip built around release 1.1's abstract takes release
+1.2's without change. The views were built and checked in the release run.
 
 .. list-table::
    :header-rows: 1

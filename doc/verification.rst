@@ -502,5 +502,32 @@ mutant check caught 30 of the 30 mutants drawn over all modules and 18 of the 20
   three clock skews (run 22a). A proof was tried: a miter of the register block (``axi_regs`` against a copy
   with the mutant, every output compared, both clocks and the gated clock free, Yosys's ``clk2fflogic``),
   given to ABC's property-directed reachability, reached frame 58 without an answer and was stopped at its
-  limit of 1,200 s. So 91 stays a survivor with no test or proof that answers it; this is an open item of
-  release 1.1.
+  limit of 1,200 s. Run 26 then split the question where the bus side samples ``result_error``. A miter of
+  the core bridge alone against the copy with the mutant, on ``core_clk`` only, compares every output in
+  every clock and ``result_error`` in the clocks in which ``result_valid`` is 1; a second miter shows that
+  the AXI slave takes ``result_error`` only with ``result_valid``. ABC's PDR proved both, in 0.3 s and 9 s,
+  and both fail on copies that differ where they compare (``make prove-bridge``, ``make
+  prove-bridge-fails``, in CI). Together they cover the register block, so mutant 91 changes no output.
+
+Release 1.2's bench
+-------------------
+
+Release 1.2 changes the testbench by the patch ``eco/tb.patch``, applied to a copy with the RTL patch. The
+``registers`` run reads the release 1.2 map (VERSION 0x0002, IRQ_ENABLE and IRQ_STATUS bit 5, TC_CFG bits
+[12:4]), and a tenth run, ``tc_level``, tests the level interrupt from the ports, each case written from the
+interface page's rows. Words reach the FIFO only through the demodulator, one every 560,000 clocks at
+4,000 bit/s, so the run shares the six words of one telecommand case among its cases: the first rise (with
+``irq`` and the delay from the push edge to the bit), a push and a decoder take in the same clock at
+LEVEL_THRESH - 1, thresholds written at and below the level, an AXI reset in the clocks of a push, a W1C
+write retiring on the edge that sets the bit, standby entered at the threshold with the output word taken in
+standby, and a core reset with the bit set. The case gives the push clocks of its first two words; a later
+word can move by some decimator blocks, so a step that must meet a push is repeated at every block of a
+window around its nominal clock until the level shows the word. The run fails on release 1.1's RTL and on
+four wrong variants of the RTL patch (an event on any level change, a compare of level >= threshold, the
+take ignored, the W1C write winning over the event).
+
+The run needs 3.4 million clocks, as many as the telecommand run, so the ten runs take 54 s together
+(sign-off run 30) against the plan's 40 s; the sign-off notes that this slows its netlist simulations and
+mutants. Two cases are thin. After the core reset no word is pushed, because a word costs 630,000 clocks,
+so the absence of an event until a threshold is written again is checked for 2,000 clocks only; and no push
+is made with LEVEL_THRESH = 0.

@@ -1,5 +1,6 @@
-# Planted faults of the ECO: each brings back the failing case of a serious finding of the ECO plan's review,
-# and the named check must catch it. The layout faults run the ECO stage again on release 1.1's database.
+# Planted faults of the ECO, beside release 1.1's: each brings back the failing case of a serious finding of
+# the ECO plan's review, and the named check must catch it. The layout faults run the ECO stage again on
+# release 1.1's database.
 
 # G1: repair free to buffer any start net
 [[fault]]
