@@ -50,3 +50,4 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc_count,cell_
 27_eco_trials,2026-12-21,98f11c2,ECO and route,0.304,0.00,0.052,,,,"release 1.2 ECO on release 1.1's database, six trials of the ECO stage: placement by relaxation, choices by place, start cells and nets held in repair, tap buffers; +0.036 to +0.304 ns of setup in the flow's own timing; trial f moves no start cell or pin",27_eco_trials.rst
 28_eco_signoff_physical,2026-12-21,98f11c2,sign-off,0.288,0.00,0.056,,0,919630,"ECO layout: 22 of 23 layout and timing checks pass, equivalence and frozen among them; electrical fails on tc_ready meeting a new gate with no buffer; 49.30 mW",28_eco_signoff_physical.rst
 29_eco_signoff_physical,2026-12-21,2e8ffbe,sign-off,0.287,0.00,0.056,,0,919792,"ECO layout after the tc_ready fix: all 23 layout and timing checks pass (bench not run); 267 cells added, 84 removed, none moved or resized; 49.30 mW",29_eco_signoff_physical.rst
+30_eco_record,2026-12-21,cf33176,sign-off,0.287,0.00,0.056,,0,919792,"release 1.2 candidate, ECO configuration with --record: SIGNOFF PASS, 31 checks; mutants 30 of 30 and 18 of 20; 49.30 mW; 267 cells added",30_eco_record.rst
