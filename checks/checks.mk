@@ -112,12 +112,13 @@ $(POWER_REPORTS): $(SIDE_PREFIX)%/report.json: signoff/xpdr_window_%.toml $(POWE
 	signoff run $(SIGNOFF_CONFIG) --only power -D window=$* -j $(POWER_THREADS) --out $(SIDE_PREFIX)$*
 
 check-power: $(POWER_REPORTS)
-	$(PYTHON) checks/power.py --standby $(SIDE_PREFIX)standby/report.json --full $(SIDE_PREFIX)full/report.json
+	$(PYTHON) checks/power.py --standby $(SIDE_PREFIX)standby/report.json --full $(SIDE_PREFIX)full/report.json \
+	  --layout-dir $(dir $(SIGNOFF_LAYOUT))
 
 # The bad input swaps the two windows
 check-power-fails: $(POWER_REPORTS)
 	$(EXPECT_MISS) standby_share_pct $(PYTHON) checks/power.py --standby $(SIDE_PREFIX)full/report.json \
-	  --full $(SIDE_PREFIX)standby/report.json
+	  --full $(SIDE_PREFIX)standby/report.json --layout-dir $(dir $(SIGNOFF_LAYOUT))
 
 # Every netlist check and the power check stop with the name of a missing input, both at the make target and
 # in the script

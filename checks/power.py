@@ -15,7 +15,7 @@ class CannotRun(Exception):
     pass
 
 
-def read_report(path, window):
+def read_report(path, window, layout_dir):
     """Standard-cell power, window length and layout of one power run."""
     if not os.path.isfile(path):
         raise CannotRun(f"missing {path}, the {window} report")
@@ -37,7 +37,8 @@ def read_report(path, window):
         if not isinstance(figures.get(name), (int, float)):
             raise CannotRun(f"{path} has no figure {name}")
         values[name] = float(figures[name])
-    layout = {name: digest for name, digest in report.get("inputs", {}).items() if name.startswith("build/flow/")}
+    layout = {name: digest for name, digest in report.get("inputs", {}).items()
+              if name.startswith(layout_dir.rstrip("/") + "/")}
     if not layout:
         raise CannotRun(f"{path} names no layout among its inputs")
     return values, layout
@@ -62,11 +63,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--standby", required=True, help="report.json of the standby window")
     parser.add_argument("--full", required=True, help="report.json of the full-load window")
+    parser.add_argument("--layout-dir", default="build/flow", help="folder of the routed layout that both read")
     args = parser.parse_args()
 
     try:
-        standby, standby_layout = read_report(args.standby, "standby")
-        full, full_layout = read_report(args.full, "full load")
+        standby, standby_layout = read_report(args.standby, "standby", args.layout_dir)
+        full, full_layout = read_report(args.full, "full load", args.layout_dir)
         stale = stale_files(standby_layout)
     except CannotRun as reason:
         print(f"power: cannot run: {reason}")
