@@ -3,7 +3,6 @@ include = [
   "signoff/xpdr_feed_$feed.toml",
   "signoff/xpdr_window_$window.toml",
   "signoff/xpdr_decks_$decks.toml",
-  "signoff/xpdr_faults.toml",
   "signoff/xpdr_eco1_faults.toml",
   "signoff/xpdr_eco1_frozen.toml",
 ]

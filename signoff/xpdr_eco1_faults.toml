@@ -1,6 +1,7 @@
-# Planted faults of the ECO, beside release 1.1's: each brings back the failing case of a serious finding of
-# the ECO plan's review, and the named check must catch it. The layout faults run the ECO stage again on
-# release 1.1's database.
+# Planted faults of the ECO: each brings back the failing case of a serious finding of the ECO plan's review,
+# and the named check must catch it. The layout faults run the ECO stage again on release 1.1's database.
+# Release 1.1's faults plant their bugs in the frozen RTL, which this configuration's bench does not read (it
+# reads the patched copy), so they stay in release 1.1's configuration.
 
 # G1: repair free to buffer any start net
 [[fault]]
