@@ -33,8 +33,9 @@ Run 33: make signoff at 358ba42
 -------------------------------
 
 ``make signoff`` again from a fresh clone: the same two DEFs (md5 ``5bcf625f...`` and ``b434dbff...``), and
-both configurations ended in SIGNOFF PASS (release 1.1: 30 checks; the ECO: RUN33_ECO), with every project
-check of both releases passing.
+both configurations ended in SIGNOFF PASS (release 1.1: 30 checks; the ECO: 32), with every project
+check of both releases passing, in 71 minutes. The ECO's standby share was 4.98% (release 1.1: 4.90%), and
+``check-eco-scope`` found no start pin off its net.
 
 Run 34: release run at 358ba42
 ------------------------------
