@@ -1,18 +1,142 @@
 Releases
 ========
 
-Releases are named by their commit; the history carries no tags.
+Releases are named by their commit, since the history carries no tags.
+
+Release 1.2
+-----------
+
+Release 1.2 is the block ``xpdr`` at commit 4ca7b22. It adds the telecommand FIFO level interrupt of the
+interface page (TC_CFG.LEVEL_THRESH, IRQ_STATUS.TC_LEVEL and IRQ_ENABLE bit 5, VERSION 0x0002) to release
+1.1 by an ECO on release 1.1's routed database, as the specification's section "Release 1.2: the level
+interrupt by ECO" plans it. Release 1.1's RTL, constraints, testbench, test cases and stage scripts are
+unchanged, so ``make`` rebuilds release 1.1's database byte for byte, and ``make signoff`` signs off both
+releases.
+
+From a clean checkout of that commit, with an empty build folder and an empty home folder, ``make signoff``
+(run 35) ran both sign-off configurations with their own checks and views and ended in SIGNOFF PASS for each,
+and ``signoff run signoff/xpdr_eco1.toml --release`` (run 36) ended in SIGNOFF PASS with the three planted
+faults of the ECO caught. Run 36 passed 33 checks, among them the record (21 figures within 2% of run
+30's), in 42 minutes beside run 35's sign-off runs. Two candidates came before it. At 46fa20b ``make signoff`` (run 31)
+passed both sign-off configurations, but the project's standby power check of the ECO stopped, because it
+looked for release 1.1's layout among the power runs' inputs (fixed in 358ba42). At 358ba42 ``make
+signoff`` (run 33) passed in full, and the release run (run 34) passed every check but the faults: one fault
+patch no longer applied to the ECO stage, and one of release 1.1's faults, added to the ECO's configuration,
+plants its bug in the frozen RTL that the ECO's bench does not read (both fixed in 4ca7b22, which changes
+only the ECO's fault list).
+
+.. image:: xpdr_eco1_layout.png
+   :width: 640
+   :alt: routed layout of release 1.2 with the ECO's cells marked
+
+The picture shows release 1.2's routed layout as runs 29 and 30 judged it (its DEF is the same, byte for byte,
+as the release run's) with the cells that the ECO added marked in red (``make eco-picture``). Most sit in the register block west
+of the middle, and the level event's cone runs south to the telecommand FIFO.
+
+The ECO
+~~~~~~~
+
+.. list-table:: What the ECO changed in release 1.1's layout (sign-off's frozen figures, run 30)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - registers changed, added
+     - 13, 16
+   * - clock gates whose enable changed
+     - 2
+   * - cells added
+     - 267: the patched cones (169 cells as copied, and 10 where repair remapped 7 of them), 80 tap buffers
+       and 8 repair buffers; goal at most 412
+   * - cells removed
+     - 84 (the old read multiplexer bits with their buffers and diodes)
+   * - start cells resized, moved
+     - 0, 0
+   * - nets rerouted
+     - 795
+   * - start pins off their nets, other than the 31 that the patch rewires
+     - 0 (``make check-eco-scope``)
+
+The ECO stage and the flow's routing and finishing stages after it take about 40 s. The path from the plan
+to this layout is in the records of runs 27 to 30: six trials of the ECO stage, of which the review's
+findings G1, G2 and G4 shaped the last three, a first sign-off of the layout that failed on ``tc_ready``
+meeting a new gate with no buffer, and the record run.
+
+Figures
+~~~~~~~
+
+.. list-table:: Release 1.1 and release 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run 24)
+     - release 1.2 (run 35)
+   * - worst setup slack, slow corner
+     - +0.285 ns
+     - +0.287 ns
+   * - worst hold slack, fast corner
+     - +0.055 ns
+     - +0.056 ns
+   * - workload power, typical corner
+     - 49.27 mW
+     - 49.30 mW
+   * - clock network power
+     - 12.95 mW
+     - 12.96 mW
+   * - standby share of standard-cell power
+     - 4.90%
+     - 4.98%
+   * - flops, behind clock gates
+     - 8,028, 99.13%
+     - 8,044, 99.12%
+   * - cell area, placed cells
+     - 917,252 um2, 49,527
+     - 919,792 um2, 49,710
+   * - utilization after the tree and repairs
+     - 58.64%
+     - 58.76%
+   * - clock arrival, slow corner (mean, ``core_clk`` and ``axi_clk``)
+     - 2.307 and 2.420 ns
+     - 2.309 and 2.421 ns
+   * - testbench runs, together
+     - 9 runs, 32 to 37 s
+     - 10 runs, 44 to 54 s
+   * - mutants caught (all, control)
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+
+The worst setup path is release 1.1's, from the snapshot SRAM into its read register; the ECO's own paths
+(the TC_CFG read into the bridge's result register, the level event) have more slack. The record of run 30
+in ``runs/`` lists each mode's and corner's worst paths.
+
+What was not run or is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The kit's extra DRC rules, the density rules and the stricter antenna deck were not run on release 1.2's
+  layout; they ran on release 1.1's (run 23a), and the ECO adds cells only in free places of the rows.
+* The testbench's runs take 44 to 54 s together against the plan's 40 s, because the level cases need six
+  demodulated words. The sign-off notes that this slows its netlist simulations and mutants.
+* After the core reset the bench pushes no word, so the absence of a TC_LEVEL event until a threshold is
+  written again is checked over 2,000 clocks only, and no push is made with LEVEL_THRESH = 0.
+* F2: the clock insertion delay of 2.3 ns stays, since the ECO keeps release 1.1's tree.
+* Release 1.1's open items stand.
 
 Release 1.1
 -----------
 
-Release 1.1 is the block ``xpdr`` at commit 7be8369: release 1.0's function, cycle for cycle at the ports,
-in the same outline (1723.2 x 1232.28 um, five SRAM macros inside, supply pins on TopMetal1), with the same
-clocks, constraints, modes and SRAMs, at 19% less power. From a clean checkout of that commit, with an empty
-build folder and an empty home folder, ``make signoff`` (run 24) and then ``signoff run signoff/xpdr.toml
---release`` (run 25) both ended in SIGNOFF PASS, the second with the twelve planted faults caught. The
-testbench that signed off release 1.0 judged it unchanged. ``runs/`` holds the records, with the record run
-23 before them.
+Release 1.1 is the block ``xpdr`` at commit 7be8369. It has release 1.0's function, cycle for cycle at the
+ports, in the same outline (1723.2 x 1232.28 um, five SRAM macros inside, supply pins on TopMetal1), with the
+same clocks, constraints, modes and SRAMs, at 19% less power. The testbench that signed off release 1.0
+judged it unchanged.
+
+From a clean checkout of that commit, with an empty build folder and an empty home folder, ``make signoff``
+(run 24) and then ``signoff run signoff/xpdr.toml --release`` (run 25) both ended in SIGNOFF PASS. Run 24
+passed 30 checks, with the record within 2% of run 23's figures, and the project's own checks, the views'
+check and the IR drop at the sparser feed passed in the same run on the routed netlist. Run 25 passed 31
+checks and caught the twelve planted faults. ``signoff/pending`` was empty. ``make signoff`` took 32 to
+39 minutes on 15 cores in runs 22 to 24, and the release run after it 42 minutes (run 25). The landing
+checks of ``make ci`` took about 25 minutes at this release, and their ten steps passed on the release
+commit beside run 24. ``runs/`` holds the records, with the record run 23 before them.
 
 What changed
 ~~~~~~~~~~~~
@@ -20,17 +144,25 @@ What changed
 The specification's Clocks and Power sections give the recovery plan with the reason for each part and what
 it gave in the runs on the way (19 to 24):
 
-* 756 of the register block's 825 flops sit behind 16 clock gates placed in the RTL, open only in the cycles
-  in which their registers can change.
-* Load enables in ``tc_demod``, ``snapshot``, ``carrier_loop`` and the correlator's group registers, which
-  synthesis gates.
-* At most 8 registers behind an inferred gate, and clock trees of ``buf_2`` leaves with ``buf_4`` and
-  ``buf_8`` trunks at a skew limit of 0.25 ns.
-* The ``axi_clk`` delay chain's last net keeps to the fanout limit of 8 (run 22 found 9 loads there).
+* 756 of the register block's 825 flops sit behind 16 clock gates placed in the RTL, each open only in the
+  cycles in which its registers can change (a write, a handshake, a result). Synthesis gave them none,
+  because their clears come from behind the bus-side reset. Their flops fell from 3.80 to 0.39 mW.
+* Load enables where a register loaded in every clock without need: ``tc_demod``'s operand, sum, control
+  and multiplier stages, the snapshot's read registers, the carrier loop's filter registers and the
+  correlator's group copies of the sample. Synthesis gates them.
+* At most 8 registers behind an inferred clock gate, the library's fanout limit, which gives 836 gates in
+  all against 963.
+* Clock trees of ``buf_2`` leaves with ``buf_4`` and ``buf_8`` trunks, and a skew limit of 0.25 ns instead
+  of 0.15 ns.
+* The two AXI clock gates that the tree builder hung on the root of the ``axi_clk`` tree get a buffer of
+  their own, fed from the delay chain's second-last net, since that net had 9 loads in the first record run
+  (run 22) against the library's limit of 8.
 
-Tried and left out: holding the correlator lanes' accumulator inputs outside their phase's pass (run 20),
-which pushed the starting utilization to 55.55% against the target of 54%; a power-recovery pass on paths
-with slack (run 19).
+Three parts were tried and left out. Holding the correlator lanes' accumulator inputs outside their phase's
+pass halved the lanes' flop power (run 20), but it raised the starting utilization of the fixed outline to
+55.55%, past the floorplan target of 54%. A power-recovery pass on paths with slack gave 0.2 mW for 0.35 ns
+of setup slack (run 19). Gates driving their groups without a tree behind them gave clock edges of over 1 ns
+(run 19).
 
 The deliverables, the files that build them and the conditions on the chip are those of release 1.0 below.
 The clock arrivals that the chip adds to the models' port budgets are the new layout's, which the timing
@@ -39,8 +171,10 @@ models carry.
 Figures
 ~~~~~~~
 
-Release 1.0's figures come from its runs 15 and 16 (a98f989), release 1.1's from runs 24 and 25 (7be8369),
-unless another run is named.
+Each row names its source and runs. Where a cell names another run, that run gave the figure. Run 24
+rebuilt the routed DEF of run 23 (commit 9993a2a) byte for byte and gave the same sign-off figures. The
+README's layout picture is run 23's routed layout, with SNAP0 turned on the west edge, CORR0 and CORR1
+on the north edge, TCFIFO and SNAP1 on the south edge, and the TopMetal1 supply straps running north-south.
 
 .. list-table::
    :header-rows: 1
@@ -49,81 +183,306 @@ unless another run is named.
      - specification
      - release 1.0
      - release 1.1
-   * - power on the workload, typical corner
-     - release 1.1: at most 52.0 mW
-     - 61.05 mW
-     - 49.27 mW
-   * - clock network power
-     - none given
-     - 17.03 mW
-     - 12.95 mW
-   * - clock, setup at the slow corner
-     - 140 MHz
-     - +0.442 ns
-     - +0.285 ns
-   * - hold, every mode and corner
-     - not negative, 50 ps uncertainty
-     - +0.054 ns (fast)
-     - +0.055 ns (fast)
-   * - scan shift
-     - 25 MHz
-     - +14.59 ns setup, +0.054 ns hold
-     - +14.69 ns setup, +0.055 ns hold
-   * - static IR drop per rail
-     - 3%
-     - 0.062% at the stated feed, 0.068% at 200 um rails, 0.29% fed at the straps' ends (run 11b)
-     - 0.071% at the stated feed, 0.076% at 200 um rails, 0.24% fed at the straps' ends (run 23a)
-   * - standby, standard cells
-     - at most 15% of full load
-     - 10.02%
-     - 4.90%
+     - source
+   * - core clock, setup at slow corner
+     - 140 MHz (7.142 ns), 0.2 ns uncertainty, 5% OCV
+     - +0.442 ns worst slack, 0 TNS
+     - +0.285 ns worst slack, 0 TNS
+     - signoff slack; runs 15 (a98f989) and 24 (7be8369)
+   * - hold, functional mode, every corner
+     - 50 ps uncertainty
+     - +0.054 ns (fast), +0.130 ns (typical), +0.232 ns (slow)
+     - +0.055 ns (fast), +0.102 ns (typical), +0.158 ns (slow)
+     - signoff slack; runs 15 (a98f989) and 24 (7be8369)
+   * - scan shift mode
+     - 25 MHz on every clock
+     - +14.59 ns setup (slow), +0.054 ns hold (fast)
+     - +14.69 ns setup (slow), +0.055 ns hold (fast)
+     - signoff slack, items setup/shift and hold/shift; runs 15 (a98f989) and 24 (7be8369)
+   * - port budgets
+     - ADC 2.9 ns in, modulator 3.6 ns out, decoder 3.9 ns, AXI 6.4 ns
+     - met, port skew 0.088 ns
+     - met, port skew 0.113 ns
+     - signoff sdc, slack, clocks; runs 15 (a98f989) and 24 (7be8369)
+   * - outline
+     - 1.4:1 rectangle, 54% starting utilization
+     - core 1713.60 x 1224.72 um (1.399:1), die 1723.2 x 1232.28 um (2,123,465 um2); 58.96% after the tree
+       and repairs
+     - the same outline; starting utilization 53.77%, 58.64% after the tree and repairs
+     - signoff goals and placement; ``check-floorplan`` and the floorplan stage; runs 15 (a98f989) and 24
+       (7be8369)
+   * - layers
+     - signals Metal1 to Metal5, grid on Metal5 and TopMetal1
+     - signals on Metal2 to Metal5, grid on Metal1 rails, Metal5 straps east-west and TopMetal1 straps
+       north-south, supply pins on TopMetal1, nothing on TopMetal2
+     - the same
+     - signoff routing and grid; runs 15 (a98f989) and 24 (7be8369)
+   * - static IR drop
+     - 3% per rail
+     - 0.062% with the chip's TopMetal2 rails every 100 um, 0.068% every 200 um, 0.29% with each strap fed
+       only at its ends (run 11b, be70a80)
+     - 0.071% (0.85 mV) every 100 um, 0.076% every 200 um, 0.24% (2.85 mV) fed only at the straps' ends
+       (run 23a)
+     - signoff ir; ``ir-sparse`` at 200 um; runs 15 (a98f989) and 24 (7be8369)
+   * - DRC and LVS
+     - clean, no waiver
+     - main rules 0 markers, LVS clean; extra rules 0 markers and density 56 markers, all minimum densities of
+       a block without fill, left to the chip's fill (run 12, 26f1853)
+     - main rules 0 markers, LVS clean; extra rules 0 markers and density 56 markers in the same 12 rules,
+       all minimum densities (run 23a)
+     - signoff drc, lvs; runs 15 (a98f989) and 24 (7be8369)
+   * - antennas
+     - none
+     - 0 in the sign-off; 0 markers of the kit's deck made stricter (run 13, 5c3b5e7)
+     - 0 in the sign-off; 0 markers of the stricter deck (run 23a)
+     - signoff antenna; ``antenna-strict``; runs 15 (a98f989) and 24 (7be8369)
+   * - carrier frequency accumulator
+     - one cycle, no exception
+     - 40 of 40 bits timed in one cycle, 0 exceptions
+     - 40 of 40 bits, 0 exceptions
+     - ``check-carrier-path``, routed netlist; runs 15 (a98f989) and 24 (7be8369)
+   * - carrier loop latency
+     - at most 8 clocks
+     - 8 clocks
+     - 8 clocks
+     - ``check-carrier-path``; runs 15 (a98f989) and 24 (7be8369)
+   * - clock trees
+     - core and AXI trees balanced to the same insertion delay, root gate within 50 um of ``core_clk``
+     - mean arrival at the slow corner 2.024 ns (``core_clk``) and 2.146 ns (``axi_clk``); root gate 11.2 um
+       from the pin
+     - 2.307 ns and 2.420 ns; root gate 11.2 um from the pin
+     - signoff clocks; clock tree stage; runs 15 (a98f989) and 24 (7be8369)
    * - flops behind clock gates
      - at least 90%
-     - 94.27%
-     - 99.13%
+     - 94.27% of 8,025 flops (958 inferred gates)
+     - 99.13% of 8,028 flops (836 gates, 16 of them placed in the RTL)
+     - ``check-gating``, routed netlist; runs 15 (a98f989) and 24 (7be8369)
+   * - scan shift
+     - 8 chains (7 on ``core_clk``, 1 on ``axi_clk``), every flop on a chain
+     - 8 of 8 chains shift, 0 errors, 8,025 flops chained
+     - 8 of 8 chains shift, 0 errors, 8,028 flops chained
+     - ``check-scan-shift``, routed netlist; runs 15 (a98f989) and 24 (7be8369)
+   * - control outputs after reset
+     - none unknown in a four-state simulation
+     - 0 unknown, on the RTL and on the routed netlist
+     - 0 unknown, on the RTL and on the routed netlist
+     - ``check-xcheck``, ``check-xcheck-netlist``; runs 15 (a98f989) and 24 (7be8369)
+   * - standby power
+     - standard cells at most 15% of full load
+     - 10.02% (2.72 mW against 27.17 mW in a full-load window of the standby run, ranging off)
+     - 4.90% (0.86 mW against 17.55 mW in the same windows)
+     - ``check-power`` on the sign-off's power analysis of two windows of the standby run; runs 15
+       (a98f989) and 24 (7be8369)
    * - throughput
+     - all phases in each sample's 8 clocks
      - 8 clocks per sample
-     - 8
-     - 8
-   * - DRC, LVS, antennas
-     - clean
-     - main rules, LVS and antennas clean; stricter antenna deck 0 markers (run 13)
-     - main rules, LVS and antennas clean; stricter antenna deck 0 markers, extra rules 0 markers, density
-       56 minimum-density markers as at 1.0 (run 23a)
-   * - coverage, mutants
-     - 90% lines and branches; 85% and 70% of mutants
-     - 98.7%, 97.6%; 100%, 95%
-     - 98.7%, 96.8%; 100%, 90%
-   * - hand-off views
-     - true to the signed-off layout
-     - each model within 10 ps of the flat port slack (worst 4.1 ps)
-     - the same (worst 6.5 ps)
+     - 8 clocks per sample
+     - signoff goals (bench workload); runs 15 (a98f989) and 24 (7be8369)
+   * - testbench, coverage
+     - every run passes, 90% lines and branches
+     - 9 of 9 runs pass on the RTL and on both netlists from four starts, 98.7% lines, 97.6% branches
+     - the same bench: 9 of 9 runs pass on the RTL and both netlists, 98.7% lines, 96.8% branches
+     - signoff bench, gatesim, coverage; runs 15 (a98f989) and 24 (7be8369)
+   * - mutants
+     - 85% of 30, 70% of 20 in control
+     - 100% (30 of 30) and 95% (19 of 20); the survivor (109) proved to change no output (run 17, 7014903)
+     - 100% (30 of 30) and 90% (18 of 20); survivor 108 is 1.0's, proved by ``make prove``; survivor 91
+       proved after the release by ``make prove-bridge`` (run 26)
+     - signoff mutants; runs 15 (a98f989) and 24 (7be8369)
    * - planted faults
      - each serious review finding's failing case caught
-     - 12 of 12
-     - 12 of 12
-   * - placed cells, cell area
-     - none given
-     - 50,431, 923,885 um2
-     - 49,527, 917,252 um2
+     - 12 faults (R1 to R6, C1 to C5, D6), 12 caught (run 16)
+     - 12 of 12 caught (run 25)
+     - signoff faults; runs 16 (a98f989) and 25 (7be8369)
+   * - equivalence
+     - final netlist equal to the RTL
+     - proved (routed against synthesized; against the RTL with 52 of 25,132 points on random cycles)
+     - proved (routed against synthesized; against the RTL with 50 of 25,141 points on random cycles)
+     - signoff equiv, rtl; runs 15 (a98f989) and 24 (7be8369)
+   * - size
+     - about 31,000 placed cells (estimate)
+     - 37,794 cells after synthesis, 50,431 placed with 96 input diodes (LANES = 10)
+     - 37,790 after synthesis, 49,527 placed
+     - signoff size, placement; runs 15 (a98f989) and 24 (7be8369)
+   * - power on the workload
+     - release 1.1: at most 52.0 mW
+     - 61.05 mW at typical (2.03 mW in the SRAMs)
+     - 49.27 mW at typical (2.03 mW in the SRAMs)
+     - signoff power, goals; runs 15 (a98f989) and 24 (7be8369)
+   * - hand-off views
+     - abstract, timing models, parasitics, netlist, GDS
+     - built and read back; every model within 10 ps of the flat port slack (worst 4.1 ps)
+     - the same (worst 6.5 ps)
+     - ``check-views``; runs 15 (a98f989) and 24 (7be8369)
 
-The README splits the power by kind of cell and the flops' power by unit, before and after.
+The block is one flat level, so there is no flat timing across a hierarchy to check.
+``runs/23_worst_paths.txt`` gives the worst setup and hold path of each mode and corner of release 1.1's
+layout, and ``runs/14_worst_paths.txt`` those of release 1.0.
+
+After a sign-off run, ``make power-breakdown`` splits its power by kind of cell and by unit, with each unit's
+flops split into clock-pin and data power, and ``make worst-paths`` lists the worst path of each mode and
+corner. ``make checks-fails`` shows each of the project's own checks failing on a bad input. ``make
+antenna-strict`` runs the kit's antenna deck, made stricter, on the GDS. ``signoff run signoff/xpdr.toml -D
+decks=full --only drc`` runs the extra DRC rules and density, which the routine runs leave out for a block of
+this size, as the sign-off command allows.
+
+Power before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's figures come from its release run 15 and, split by kind and unit, from ``make
+power-breakdown`` on that run's files (run 18). Release 1.1's come from its release run 24 and the same split
+of run 23's files (``runs/23_power_breakdown.txt``). All are the sign-off's power analysis of the workload
+window at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (a98f989)
+     - release 1.1 (7be8369)
+     - source
+   * - power on the workload
+     - 61.05 mW
+     - 49.27 mW (goal: at most 52.0)
+     - signoff power; runs 15 and 24
+   * - clock network
+     - 17.03 mW
+     - 12.95 mW
+     - signoff power, clock_power_mw; runs 15 and 24
+   * - flops
+     - 31.82 mW, 8,025 flops (clock pins 19.03, data 12.79)
+     - 24.88 mW, 8,028 flops (clock pins 12.03, data 12.85)
+     - ``make power-breakdown``; runs 18 (files of run 15) and 23 (the layout of run 24)
+   * - clock buffers and inverters
+     - 13.48 mW, 4,686 cells
+     - 10.05 mW, 4,706 cells
+     - the same
+   * - clock gates
+     - 3.50 mW, 963 cells
+     - 2.89 mW, 836 cells
+     - the same
+   * - repair and hold buffers
+     - 3.28 mW, 8,116 cells
+     - 2.47 mW, 7,316 cells
+     - the same
+   * - logic
+     - 6.94 mW, 28,494 cells
+     - 6.94 mW, 28,545 cells
+     - the same
+   * - SRAMs
+     - 2.03 mW
+     - 2.03 mW
+     - the same
+   * - placed cells, cell area
+     - 50,431 cells, 923,885 um2
+     - 49,527 cells, 917,252 um2
+     - signoff placement; runs 15 and 24
+   * - mean clock arrival at the registers, slow corner
+     - 2.024 ns (``core_clk``), 2.146 ns (``axi_clk``)
+     - 2.307 ns (``core_clk``), 2.420 ns (``axi_clk``)
+     - signoff clocks; runs 15 and 24
+   * - spread of the register arrivals
+     - 0.236 ns
+     - 0.281 ns
+     - signoff clocks, clock_skew_ns; runs 15 and 24
+
+.. list-table:: Flop power by unit (mW, clock pins + data)
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - release 1.0 (run 18)
+     - release 1.1 (run 23)
+   * - correlator lanes
+     - 3,598
+     - 13.40 (5.05 + 8.35)
+     - 13.39 (5.06 + 8.34)
+   * - ``frontend``
+     - 766
+     - 5.79 (2.99 + 2.80)
+     - 5.77 (2.98 + 2.79)
+   * - register file (``core_regs``)
+     - 378
+     - 2.29 (2.28 + 0.01)
+     - 0.05 (0.03 + 0.02)
+   * - ``tc_demod``
+     - 912 / 914
+     - 1.97 (1.93 + 0.04)
+     - 0.25 (0.20 + 0.05)
+   * - ``carrier_loop``
+     - 484 / 485
+     - 1.71 (1.36 + 0.36)
+     - 1.08 (0.64 + 0.43)
+   * - correlator dump engine
+     - 356
+     - 1.18 (0.82 + 0.36)
+     - 1.18 (0.82 + 0.36)
+   * - AXI slave
+     - 366
+     - 1.06 (1.03 + 0.03)
+     - 0.22 (0.19 + 0.03)
+   * - ``snapshot``
+     - 228
+     - 0.91 (0.88 + 0.02)
+     - 0.13 (0.11 + 0.02)
+   * - correlator intake
+     - 215
+     - 0.77 (0.59 + 0.18)
+     - 0.50 (0.33 + 0.17)
+   * - ``ranging_code``
+     - 287
+     - 0.75 (0.47 + 0.29)
+     - 0.76 (0.47 + 0.29)
+   * - ``carrier_nco``
+     - 113
+     - 0.74 (0.59 + 0.15)
+     - 0.73 (0.59 + 0.15)
+   * - ``turnaround``
+     - 159
+     - 0.50 (0.31 + 0.18)
+     - 0.50 (0.31 + 0.19)
+   * - core bridge
+     - 72
+     - 0.40 (0.39 + 0.01)
+     - 0.08 (0.06 + 0.02)
+   * - ``tc_fifo``
+     - 78
+     - 0.28 (0.28 + 0.00)
+     - 0.18 (0.18 + 0.00)
+   * - standby control and reset synchronizers
+     - 13
+     - 0.08
+     - 0.07
 
 Open items
 ~~~~~~~~~~
 
-* Mutant 91 of the sign-off's draw survives: the condition of a correlator window read held at 0 in the
-  logic of the core bridge's ``result_error``. By a reading of the RTL it changes no output (the
-  Verification chapter, section "Mutants of the release 1.1 design"), but the unit bench does not catch it
-  and a proof gave no answer within its limit (run 22a). The mutant check's bars are met.
-* The worst setup slack is +0.285 ns, against +0.442 ns at 1.0, on the snapshot SRAM's read data.
+* The worst setup slack is +0.285 ns, against +0.442 ns at 1.0. The path is now the snapshot SRAM's read
+  data into its read register, which gained a clock gate.
 * The timing models are up to 486 ps pessimistic on ``s_axi_bready`` (82 ps at 1.0) and, as at 1.0,
   optimistic on the reset inputs' recovery, by up to 2.3 ns.
-* The correlator lanes' flops draw 13.39 mW, 8.34 mW of it at their D pins.
+* The correlator lanes' flops draw 13.39 mW, 8.34 mW of it at their D pins, the largest item left.
 * The extra DRC rules and the density rules, which the routine and release runs leave out for a block of
-  this size, ran on this layout once (run 23a): no marker but the 56 minimum densities of a block without
-  fill, in the same rules as at release 1.0, left to the chip's fill.
+  this size, ran on this layout once (run 23a). They gave no marker but the 56 minimum densities of a block
+  without fill, in the same rules as at release 1.0, left to the chip's fill.
 * Release 1.0's open items below stand, except the figures that this section replaces.
+
+After the release
+~~~~~~~~~~~~~~~~~
+
+The commits after 7be8369, up to the work on release 1.2, add the records of runs 22a to 26, the worst-path
+report's generator, the layout picture, the release pages and the proof of run 26. They leave the RTL, the
+layout and every view of release 1.1 as they are.
+
+* Mutant 91 of the sign-off's draw survived at the release. It holds the condition of a correlator window
+  read at 0 in the logic of the core bridge's ``result_error``. By a reading of the RTL it changes no output
+  (the Verification chapter, section "Mutants of the release 1.1 design"), but the unit bench does not
+  catch it and a proof of the whole register block gave no answer in 1,200 s (run 22a). Run 26 proved it
+  in two parts on commit 2aff100, whose RTL is release 1.1's (``make prove-bridge``). A miter of the core
+  bridge against the mutated copy compares ``result_error`` only in the clocks in which ``result_valid`` is
+  1, and a second proof shows that the AXI slave takes ``result_error`` only with ``result_valid``. Both
+  were proved by property-directed reachability, in 0.3 s and 8.8 s. ``make prove-bridge-fails`` shows each
+  proof failing on a copy that differs where it is compared.
 
 Release 1.0
 -----------
@@ -132,7 +491,9 @@ Release 1.0 is the block ``xpdr`` at commit a98f989. It is one flat hardened mac
 1723.2 x 1232.28 um, with five SRAM macros inside and its supply pins on TopMetal1. From a clean checkout of
 that commit, ``make signoff`` (run 15) and then ``signoff run signoff/xpdr.toml --release`` (run 16) both
 ended in SIGNOFF PASS, the second with the twelve planted faults caught. ``runs/`` holds their records. It
-stays buildable: ``git checkout a98f989`` in a clean checkout, then ``make signoff``.
+stays buildable: ``git checkout a98f989`` in a clean checkout, then ``make signoff``. Its figures stand
+beside release 1.1's in the figures of release 1.1 above. They come from run 15, the release commit's ``make
+signoff``, whose figures equal run 14's, and from the single runs named there.
 
 Deliverables
 ~~~~~~~~~~~~
@@ -169,68 +530,6 @@ Every file below is built from the repository by ``make`` and ``make views``, in
    * - RTL, testbench, model
      - ``rtl/``, ``tb/``, ``model/``, with the specification in ``doc/``
      - the repository
-
-Figures
-~~~~~~~
-
-The figures below come from run 15, the release commit's ``make signoff``, whose figures equal run 14's, and
-from the single runs named.
-
-.. list-table::
-   :header-rows: 1
-
-   * - target
-     - specification
-     - release 1.0
-     - run
-   * - clock, setup at the slow corner
-     - 140 MHz
-     - +0.442 ns
-     - 15
-   * - hold, every mode and corner
-     - not negative, 50 ps uncertainty
-     - +0.054 ns (fast)
-     - 15
-   * - scan shift
-     - 25 MHz
-     - +14.59 ns setup, +0.054 ns hold
-     - 15
-   * - static IR drop per rail
-     - 3%
-     - 0.062% at the stated feed, 0.068% at 200 um rails, 0.29% fed at the straps' ends
-     - 15, 11b
-   * - standby, standard cells
-     - at most 15% of full load
-     - 10.02%
-     - 15
-   * - flops behind clock gates
-     - at least 90%
-     - 94.27%
-     - 15
-   * - throughput
-     - 8 clocks per sample
-     - 8
-     - 15
-   * - DRC, LVS, antennas
-     - clean
-     - main rules, LVS and antennas clean; stricter antenna deck 0 markers
-     - 15, 13
-   * - coverage, mutants
-     - 90% lines and branches; 85% and 70% of mutants
-     - 98.7%, 97.6%; 100%, 95%; the one survivor proved to change no output (after the release)
-     - 15; 17
-   * - hand-off views
-     - true to the signed-off layout
-     - each model within 10 ps of the flat port slack (worst 4.1 ps)
-     - 15
-   * - planted faults
-     - each serious review finding's failing case caught
-     - 12 of 12
-     - 16
-   * - power on the workload
-     - none given
-     - 61.05 mW at typical
-     - 15
 
 Conditions on the chip
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -51,7 +51,9 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc_count,cell_
 28_eco_signoff_physical,2026-12-21,98f11c2,sign-off,0.288,0.00,0.056,,0,919630,"ECO layout: 22 of 23 layout and timing checks pass, equivalence and frozen among them; electrical fails on tc_ready meeting a new gate with no buffer; 49.30 mW",28_eco_signoff_physical.rst
 29_eco_signoff_physical,2026-12-21,2e8ffbe,sign-off,0.287,0.00,0.056,,0,919792,"ECO layout after the tc_ready fix: all 23 layout and timing checks pass (bench not run); 267 cells added, 84 removed, none moved or resized; 49.30 mW",29_eco_signoff_physical.rst
 30_eco_record,2026-12-21,cf33176,sign-off,0.287,0.00,0.056,,0,919792,"release 1.2 candidate, ECO configuration with --record: SIGNOFF PASS, 31 checks; mutants 30 of 30 and 18 of 20; 49.30 mW; 267 cells added",30_eco_record.rst
-31_release12_first,2026-12-21,46fa20b,sign-off,0.287,0.00,0.056,,0,919792,"make signoff on a clean checkout: SIGNOFF PASS for xpdr (30 checks) and xpdr-eco1 (32); the ECO's standby power check could not run (it looked for release 1.1's layout); DEFs equal to release 1.1's and run 30's",31_34_release_signoff.rst
-32_release12_first_bars,2026-12-21,46fa20b,sign-off,,,,,,,"release run of 46fa20b, stopped after 23 passing checks once 46fa20b was superseded",31_34_release_signoff.rst
-33_release12_second,2026-12-21,358ba42,sign-off,0.287,0.00,0.056,,0,919792,"make signoff on a clean checkout: both configurations SIGNOFF PASS, every project check of both releases passes",31_34_release_signoff.rst
-34_release12_second_bars,2026-12-21,358ba42,sign-off,0.287,0.00,0.056,,0,919792,"release run: 32 checks pass, faults 13 of 15 (the G2 patch no longer applied; a release 1.1 fault judged by the ECO's bench, which reads the patched copy); SIGNOFF FAIL",31_34_release_signoff.rst
+31_release12_first,2026-12-21,46fa20b,sign-off,0.287,0.00,0.056,,0,919792,"make signoff on a clean checkout: SIGNOFF PASS for xpdr (30 checks) and xpdr-eco1 (32); the ECO's standby power check could not run (it looked for release 1.1's layout); DEFs equal to release 1.1's and run 30's",31_36_release_signoff.rst
+32_release12_first_bars,2026-12-21,46fa20b,sign-off,,,,,,,"release run of 46fa20b, stopped after 23 passing checks once 46fa20b was superseded",31_36_release_signoff.rst
+33_release12_second,2026-12-21,358ba42,sign-off,0.287,0.00,0.056,,0,919792,"make signoff on a clean checkout: both configurations SIGNOFF PASS, every project check of both releases passes",31_36_release_signoff.rst
+34_release12_second_bars,2026-12-21,358ba42,sign-off,0.287,0.00,0.056,,0,919792,"release run: 32 checks pass, faults 13 of 15 (the G2 patch no longer applied; a release 1.1 fault judged by the ECO's bench, which reads the patched copy); SIGNOFF FAIL",31_36_release_signoff.rst
+35_release12_signoff,2026-12-21,4ca7b22,sign-off,0.287,0.00,0.056,,0,919792,"release 1.2: make signoff on a clean checkout, both configurations SIGNOFF PASS with every project check and the views; DEFs equal to release 1.1's and run 30's",31_36_release_signoff.rst
+36_release12_bars,2026-12-21,4ca7b22,sign-off,0.287,0.00,0.056,,0,919792,"release 1.2: signoff run signoff/xpdr_eco1.toml --release, SIGNOFF PASS, 33 checks, 3 of 3 faults caught",31_36_release_signoff.rst

@@ -64,4 +64,18 @@ caught by hand before (run 27): ``eco_repair_on_start_nets`` by ``check-eco-scop
 Runs 35 and 36: make signoff and the release run at 4ca7b22
 -----------------------------------------------------------
 
-RUN35_36
+A fresh clone of 4ca7b22, which differs from 358ba42 only in the ECO's fault list and the G2 fault's patch.
+``make signoff`` (run 35) rebuilt the same two DEFs (md5 ``5bcf625f...`` and ``b434dbff...``). Once it had
+built them, the release run (run 36) started in the same checkout and ran beside its sign-off runs:
+
+.. code-block:: text
+
+   PASS  faults       3 of 3 items passed, 240 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS xpdr-eco1: 33 passed; not applicable: levels
+
+   eco_repair_on_start_nets pass the command exited with 2 and printed 'moved off its net'
+   eco_first_equal_net pass caught by electrical:fanout/func/slow_1p08V_125C: 8 pins over; worst _30426_/X 17 (at most 8)
+   eco_level_event_on_push pass caught by bench:run/test=tc_level: ... push and take at LEVEL_THRESH - 1 ...
+
+RUN35
