@@ -1,5 +1,5 @@
 Run 27: the ECO stage's trials on release 1.1's database
-=======================================================
+========================================================
 
 The ECO of release 1.2 was built up in six trials on release 1.1's routed database as ``make`` rebuilds it
 (run 24's DEF, ``build/flow/final.def``, byte for byte; the md5 of ``final.def``, ``final.v`` and ``final.gds``

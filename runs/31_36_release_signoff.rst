@@ -78,4 +78,18 @@ built them, the release run (run 36) started in the same checkout and ran beside
    eco_first_equal_net pass caught by electrical:fanout/func/slow_1p08V_125C: 8 pins over; worst _30426_/X 17 (at most 8)
    eco_level_event_on_push pass caught by bench:run/test=tc_level: ... push and take at LEVEL_THRESH - 1 ...
 
-RUN35
+``make signoff`` ended after 57 minutes with both configurations in SIGNOFF PASS and every project check of
+both releases passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS xpdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS xpdr-eco1: 32 passed; not applicable: levels, faults
+   FIGURE standby_share_pct 4.98          (release 1.2; 4.90 for release 1.1)
+   FIGURE gated_flop_pct 99.12            (8,044 flops)
+   FIGURE scan_chains_ok 8
+   PASS views: 14 files, 207 pins alike in the LEF, the Liberty models and the netlist
+   FIGURE eco_start_pins_moved 0
+
+The figures of both configurations equal those of runs 33 and 30: +0.287 ns of setup slack, +0.056 ns of
+hold slack and 49.30 mW for release 1.2, against +0.285 ns, +0.055 ns and 49.27 mW for release 1.1.
