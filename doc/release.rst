@@ -100,7 +100,7 @@ Figures
      - 2.309 and 2.421 ns
    * - testbench runs, together
      - 9 runs, 32 to 37 s
-     - 10 runs, 44 to 54 s
+     - 10 runs, 44 to 48 s
    * - mutants caught (all, control)
      - 30 of 30, 18 of 20
      - 30 of 30, 18 of 20
@@ -114,7 +114,7 @@ What was not run or is open
 
 * The kit's extra DRC rules, the density rules and the stricter antenna deck were not run on release 1.2's
   layout; they ran on release 1.1's (run 23a), and the ECO adds cells only in free places of the rows.
-* The testbench's runs take 44 to 54 s together against the plan's 40 s, because the level cases need six
+* The testbench's runs take 44 to 48 s together against the plan's 40 s, because the level cases need six
   demodulated words. The sign-off notes that this slows its netlist simulations and mutants.
 * After the core reset the bench pushes no word, so the absence of a TC_LEVEL event until a threshold is
   written again is checked over 2,000 clocks only, and no push is made with LEVEL_THRESH = 0.

@@ -526,8 +526,8 @@ window around its nominal clock until the level shows the word. The run fails on
 four wrong variants of the RTL patch (an event on any level change, a compare of level >= threshold, the
 take ignored, the W1C write winning over the event).
 
-The run needs 3.4 million clocks, as many as the telecommand run, so the ten runs take 44 to 54 s together
-(sign-off runs 30 to 36) against the plan's 40 s; the sign-off notes that this slows its netlist simulations and
+The run needs 3.4 million clocks, as many as the telecommand run, so the ten runs take 44 to 48 s together
+(sign-off runs 30 to 34) against the plan's 40 s; the sign-off notes that this slows its netlist simulations and
 mutants. Two cases are thin. After the core reset no word is pushed, because a word costs 630,000 clocks,
 so the absence of an event until a threshold is written again is checked for 2,000 clocks only; and no push
 is made with LEVEL_THRESH = 0.
