@@ -173,7 +173,7 @@ Figures
 
 Each row names its source and runs. Where a cell names another run, that run gave the figure. Run 24
 rebuilt the routed DEF of run 23 (commit 9993a2a) byte for byte and gave the same sign-off figures. The
-README's layout picture is run 23's routed layout, with SNAP0 turned on the west edge, CORR0 and CORR1
+Release 1.1's layout picture is run 23's routed layout, with SNAP0 turned on the west edge, CORR0 and CORR1
 on the north edge, TCFIFO and SNAP1 on the south edge, and the TopMetal1 supply straps running north-south.
 
 .. list-table::
