@@ -57,35 +57,22 @@ early:
 ci:
 	bash .ci/run
 
-# The whole sign-off of both releases, each from a clean build: release 1.1's layout and release 1.2's ECO on
-# it. For each: the sign-off command; beside it, the power of the standby run's two windows and the IR drop at
-# the sparser chip feed; then the project's own checks on the routed netlist and the hand-off views against
-# the sign-off's port slack. Everything runs to the end, and the target fails if any part failed.
-# SIGNOFF_FLAGS passes --record or --release to the command for release 1.1, ECO_SIGNOFF_FLAGS for 1.2.
+# The whole sign-off from a clean build: the sign-off command; beside it, the power of the standby run's two
+# windows and the IR drop at the sparser chip feed; then the project's own checks on the routed netlist and the
+# hand-off views against the sign-off's port slack. Everything runs to the end, and the target fails if any
+# part failed. SIGNOFF_FLAGS passes --record or --release to the command.
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?=
-RELEASE_11 = SIGNOFF_CONFIG=signoff/xpdr.toml SIGNOFF_LAYOUT=build/flow/final.def SIDE_PREFIX=build/signoff_ \
-  VIEWS_LAYOUT=build/flow VIEWS_BUILD=build/views_1.1 VIEWS_TIMING=build/signoff/xpdr/timing
-RELEASE_12 = SIGNOFF_CONFIG=signoff/xpdr_eco1.toml SIGNOFF_LAYOUT=build/eco/final.def SIDE_PREFIX=build/signoff_eco_ \
-  ROUTED_NETLIST=build/eco/final.v SCAN_CHAINS=build/eco/scan_chains.txt CHECKS_DESIGN=eco/design.json \
-  CHECKS_BUILD=build/eco/checks VIEWS_LAYOUT=build/eco VIEWS_BUILD=build/views VIEWS_TIMING=build/signoff/xpdr-eco1/timing
+SIGNOFF_SIDE_LOG = $(BUILD)/signoff_side.log
 
-# One release's sign-off: $(1) configuration, $(2) its make settings, $(3) flags
-define release_signoff
-	$(MAKE) --no-print-directory -j 3 power-standby power-full ir-sparse $(2) > $(BUILD)/signoff_side_$(notdir $(1)).log 2>&1 & \
-	side=$$!; \
-	signoff run $(1) -j $(THREADS) $(3) || status=1; \
-	wait $$side || { status=1; tail -30 $(BUILD)/signoff_side_$(notdir $(1)).log; }; \
-	$(MAKE) --no-print-directory checks $(2) || status=1; \
-	$(MAKE) --no-print-directory views check-views $(2) || status=1; \
-	$(MAKE) --no-print-directory ir-sparse-figure $(2) || status=1
-endef
-
-signoff: layout ir-sources eco-gds eco-src
+signoff: layout ir-sources
 	status=0; \
-	$(call release_signoff,signoff/xpdr.toml,$(RELEASE_11),$(SIGNOFF_FLAGS)); \
-	$(call release_signoff,signoff/xpdr_eco1.toml,$(RELEASE_12),$(ECO_SIGNOFF_FLAGS)); \
-	$(MAKE) --no-print-directory check-eco-scope || status=1; \
+	$(MAKE) --no-print-directory -j 3 power-standby power-full ir-sparse > $(SIGNOFF_SIDE_LOG) 2>&1 & \
+	side=$$!; \
+	signoff run signoff/xpdr.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$side || { status=1; tail -30 $(SIGNOFF_SIDE_LOG); }; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory views check-views || status=1; \
+	$(MAKE) --no-print-directory ir-sparse-figure || status=1; \
 	exit $$status
 
 clean:

@@ -76,7 +76,8 @@
       "+test=telecommand",
       "+test=ranging",
       "+test=registers",
-      "+test=snapshot"
+      "+test=snapshot",
+      "+test=tc_level"
     ]
   },
   "spec": "doc/specification.rst",

@@ -239,9 +239,6 @@ The ID, VERSION, STANDBY and interrupt registers sit on the bus side and are cle
 others are core registers, cleared by ``core_rst_n`` and clocked behind the root gate, so they hold their
 values in standby. Unused bits read 0.
 
-The map is that of release 1.2. Release 1.1 lacks the fields marked "(1.2)": there they read 0 and writes
-to them are ignored, and VERSION [31:16] reads 0x0001.
-
 .. list-table::
    :header-rows: 1
 
@@ -259,7 +256,7 @@ to them are ignored, and VERSION [31:16] reads 0x0001.
      - VERSION
      - RO
      - 0x00024E0A
-     - [7:0] LANES (10), [15:8] phases (78), [31:16] 0x0002 (1.2; 0x0001 in release 1.1)
+     - [7:0] LANES (10), [15:8] phases (78), [31:16] map version (0x0002)
    * - 0x0008
      - STANDBY
      - RW
@@ -269,12 +266,12 @@ to them are ignored, and VERSION [31:16] reads 0x0001.
      - IRQ_STATUS
      - W1C
      - 0x0
-     - [0] BANK_READY, [1] OVERRUN, [2] SNAP_DONE, [3] TC_OVERFLOW, [4] LOCK_CHANGE, [5] TC_LEVEL (1.2)
+     - [0] BANK_READY, [1] OVERRUN, [2] SNAP_DONE, [3] TC_OVERFLOW, [4] LOCK_CHANGE, [5] TC_LEVEL
    * - 0x0010
      - IRQ_ENABLE
      - RW
      - 0x0
-     - same bits as IRQ_STATUS ([5] is 1.2)
+     - same bits as IRQ_STATUS
    * - 0x0100
      - CTRL
      - RW
@@ -395,7 +392,7 @@ to them are ignored, and VERSION [31:16] reads 0x0001.
      - TC_CFG
      - RW
      - 0x0
-     - [0] SUBCARRIER_16K, [3:1] BIT_RATE_SEL, [12:4] LEVEL_THRESH (1.2)
+     - [0] SUBCARRIER_16K, [3:1] BIT_RATE_SEL, [12:4] LEVEL_THRESH
    * - 0x0504
      - TC_COSTAS
      - RW
@@ -466,23 +463,28 @@ the unit's ``win_done``. The unit answers SLVERR by raising ``win_err`` together
 Interrupt
 ---------
 
-Each IRQ_STATUS bit is set by its event and stays set until software writes 1 to it. BANK_READY, SNAP_DONE
-and TC_OVERFLOW are set by the rising edge of the unit's event pulse, OVERRUN by the rising edge of the
-correlator's overrun flag, and LOCK_CHANGE by either edge of the carrier lock flag. Events are gathered on
+Each IRQ_STATUS bit is set by its event and stays set until software writes 1 to it. BANK_READY, SNAP_DONE,
+TC_OVERFLOW and TC_LEVEL are set by the rising edge of the unit's event pulse, OVERRUN by the rising edge of
+the correlator's overrun flag, and LOCK_CHANGE by either edge of the carrier lock flag. Events are gathered on
 the core side and handed over for one whole ``axi_clk`` cycle, so none is lost and none counts twice. The
 bit is set within three ``axi_clk`` cycles of the unit's pulse. ``irq`` is the registered OR of IRQ_STATUS
 and IRQ_ENABLE and follows them one cycle later.
 
-IRQ_STATUS.TC_LEVEL (1.2) warns of decoder back-pressure before a word is lost. The FIFO level, which
-TC_STATUS [8:0] and STATUS [24:16] show, rises by one with each accepted push and falls by one as the decoder
-takes a word, so it moves by at most one word per clock. The FIFO raises a one-clock pulse in the clock in
-which the level rises from LEVEL_THRESH - 1 to LEVEL_THRESH, and that pulse sets IRQ_STATUS.TC_LEVEL like
-the other events. The pulse is high from the push's edge, which is the edge at which TC_STATUS shows the new
-level, and the threshold compared is the value that TC_CFG held before that edge. A level that stays at or
-above the threshold raises nothing more, and a write of LEVEL_THRESH raises no event by itself.
-LEVEL_THRESH = 0 raises no event. The useful thresholds are 1 to 256. The level also counts the two
-output-side registers, so it can reach 258: thresholds of 257 and 258 raise TC_LEVEL when the level reaches
-them with the SRAM full, and thresholds of 259 to 511 never raise it.
+TC_LEVEL warns software of decoder back-pressure before a word is lost, where TC_OVERFLOW only reports the
+loss. The FIFO level, which TC_STATUS [8:0] and STATUS [24:16] show, rises by one with each accepted push
+and falls by one as the decoder takes a word, so it moves by at most one word per clock. The FIFO raises a
+one-clock pulse when the level rises from LEVEL_THRESH - 1 to LEVEL_THRESH, and that pulse sets
+IRQ_STATUS.TC_LEVEL like the other events. The pulse is high from the push's edge, which is the edge at which
+TC_STATUS shows the new level, and the threshold compared is the value that TC_CFG held before that edge. A
+level that stays at or above the threshold raises nothing more, and a write of LEVEL_THRESH raises no event
+by itself. LEVEL_THRESH = 0, its reset value, raises no event.
+
+The level also counts the prefetch and output registers, so it can reach 258 (256 words in the SRAM and both
+registers full). Every threshold from 1 to 258 raises TC_LEVEL when the level rises onto it, and thresholds
+of 259 to 511 never raise it. A push is lost only when the SRAM holds 256 words, so a threshold of 1 to 256
+raises TC_LEVEL before any word is lost, provided the level was below it. With 257 or 258 a word can be lost
+first, when pushes on consecutive clocks leave the SRAM port no clock for the reads that fill the two
+registers.
 
 For example, with LEVEL_THRESH = 200 and the decoder holding ``tc_ready`` low, the push that brings the
 level from 199 to 200 raises TC_LEVEL. Pushes up to the full FIFO raise nothing more. Once the decoder has
@@ -583,24 +585,24 @@ Requests that meet
    * - first access after either reset
      - After an AXI reset the access waits for ready and completes. After a core reset a core access
        answers SLVERR until CORE_READY is 1.
-   * - IRQ_STATUS write of 1 to TC_LEVEL and a new TC_LEVEL event on the same edge (1.2)
+   * - IRQ_STATUS write of 1 to TC_LEVEL and a new TC_LEVEL event on the same edge
      - The bit stays set, as for the other events.
-   * - FIFO push and a word taken by the decoder in one clock, with the level at LEVEL_THRESH - 1 (1.2)
+   * - FIFO push and a word taken by the decoder in one clock, with the level at LEVEL_THRESH - 1
      - The level stays at LEVEL_THRESH - 1 and no event is raised. A later push in a clock without a take
        raises TC_LEVEL.
-   * - LEVEL_THRESH written at or below the current level (1.2)
+   * - LEVEL_THRESH written at or below the current level
      - No event is raised, by the write or by later pushes while the level stays at or above the new
        threshold. TC_LEVEL is raised when the level has fallen below it and a push brings it back onto it. A
        push at the edge where the write takes effect is compared with the old threshold.
-   * - core reset alone with the level above LEVEL_THRESH (1.2)
+   * - core reset alone with the level above LEVEL_THRESH
      - The reset clears LEVEL_THRESH to 0 and empties the FIFO, so no TC_LEVEL event follows until software
        writes a threshold again. IRQ_STATUS.TC_LEVEL on the bus side keeps its value. An event that the core
        side has gathered but not yet handed over when the reset asserts is lost.
-   * - AXI reset alone with a TC_LEVEL event in flight (1.2)
+   * - AXI reset alone with a TC_LEVEL event in flight
      - The event is dropped, like every event raised while the bus side is in reset, and IRQ_STATUS and
        IRQ_ENABLE are cleared. The core keeps LEVEL_THRESH and the FIFO, so the next rise onto the threshold
        after the bus side is back sets TC_LEVEL.
-   * - standby entry with the level at LEVEL_THRESH (1.2)
+   * - standby entry with the level at LEVEL_THRESH
      - The FIFO takes pushes and the decoder takes words until the root gate closes, so between the REQ write
        and the closing a take and a later push can bring the level back onto the threshold and raise TC_LEVEL,
        as at any other time. In standby and at the exit no event is raised, because the level does not rise

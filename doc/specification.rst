@@ -61,7 +61,7 @@ that one baseband sample per 8 clocks.
      - low
      - :doc:`units/tc_demod`
    * - ``tc_fifo``
-     - 256-word FIFO, prefetch register, decoder handshake
+     - 256-word FIFO, prefetch register, decoder handshake, level event
      - per word
      - :doc:`units/tc_fifo`
    * - ``snapshot``
@@ -457,48 +457,49 @@ The chip's TopMetal2 rails are assumed every 100 um for each net, and their cros
 feed points of the IR-drop analysis, so the 3% limit on each rail is judged against a realistic feed.
 :doc:`integration` gives the drop at that feed and at a sparser one.
 
-Release 1.2: the level interrupt by ECO
----------------------------------------
+ECO flow
+--------
 
-Release 1.2 adds the telecommand FIFO level interrupt of :doc:`interface` (TC_CFG.LEVEL_THRESH,
-IRQ_STATUS.TC_LEVEL and IRQ_ENABLE bit 5) to release 1.1's routed database, as a block owner changes a block
-after hand-off. Release 1.1's RTL, constraints, testbench and test cases stay frozen, and so do the flow's
-stage scripts, so ``make`` still rebuilds release 1.1's database byte for byte. The change lives in
-``eco/``: the RTL and testbench changes as patches, which ``make eco-src`` applies with ``patch -p1`` to a
-copy of the frozen sources in ``build/eco/src``.
+A functional change after hand-off can be made as an ECO on the routed database, as a block owner changes a
+block, so that every other cell keeps its place. The sources and the flow's stage scripts stay as released,
+so ``make`` still rebuilds that database byte for byte. The change is written in ``eco/``: the RTL and
+testbench changes as patches, and the changed registers as read off the RTL diff (``eco/changes.txt``).
+``make eco-src`` applies the patches with ``patch -p1`` to a copy of the sources in ``build/eco/src``.
+Without a patch in ``eco/`` the ECO targets stop.
 
-RTL change
-~~~~~~~~~~
+Release 1.2 added the telecommand FIFO level interrupt to release 1.1's routed database in this way. The
+sources now hold that function, and its patches, change list and sign-off configuration stay at release
+1.2's commit. The figures below are those of that change.
 
-The FIFO compares its level with the threshold and raises ``level_event`` for the one clock in which an
-accepted push without a word taken by the decoder meets a level of LEVEL_THRESH - 1 (a register of one bit
-in ``tc_fifo``). The core registers gain the nine LEVEL_THRESH bits on the telecommand page, written with
-byte strobes 0 and 1 and read back in TC_CFG. The core bridge takes the pulse as a sixth event like
-TC_OVERFLOW, on its rising edge, so its event registers grow by one bit each, and so do the bus side's
-``events_seen``, IRQ_STATUS and IRQ_ENABLE. VERSION [31:16] reads 0x0002. No port changes.
+Release 1.2's change
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL patch added the ``level_event`` register and its compare in ``tc_fifo``, the nine LEVEL_THRESH bits
+on the telecommand page of the core registers, a sixth event bit in the core bridge's event registers and in
+the bus side's ``events_seen``, IRQ_STATUS and IRQ_ENABLE, and VERSION 0x0002. No port changed. The function
+is given in :doc:`interface` and :doc:`units/tc_fifo`.
 
 How the patch reaches the database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No tool computes a functional patch, so we derive one. The patched RTL is synthesized with the frozen
-script and constraints (``build/eco/synth/xpdr.v``, the sign-off's ``files.synth``). ``flow/eco_patch.py``
-then reads that netlist and release 1.1's routed netlist, cuts both at their registers, ports and macros,
-which keep their names, and turns both into one and-inverter graph. ABC's SAT sweeping (``fraig``) merges
-every pair of nodes that it proves equal. A register whose next state (its data under the enables of its
-clock gates) or reset has no proved equal is changed, one that the routed netlist lacks is new, and a macro
-input whose net has no proved equal is changed too. A pair that the sweep fails to prove would count as a
-change, so the script compares what it finds with ``eco/changes.txt``, the list of changes read off the RTL
-diff, and stops on any difference. For each change the script copies the new netlist's fan-in cone and
-stops at every net that has a proved equal in the routed netlist, so the old logic is reused wherever it
-already computes the value. The patch holds 13 changed registers (``result_data[12:4]`` of the core bridge
-for the TC_CFG read, ``read_data`` bits 5, 16 and 17 and ``irq`` of the bus side), 16 new registers, the
-enables of two clock gates (the bridge's event gate and the bus side's register gate), 160 logic cells, and
-loads on 192 nets of the routed design.
+No tool computes a functional patch, so we derive one. The patched RTL is synthesized with the released script
+and constraints (``build/eco/synth/xpdr.v``, the sign-off's ``files.synth``). ``flow/eco_patch.py`` then reads
+that netlist and the released routed netlist, cuts both at their registers, ports and macros, which keep their
+names, and turns both into one and-inverter graph. ABC's SAT sweeping (``fraig``) merges every pair of nodes
+that it proves equal. A register whose next state (its data under the enables of its clock gates) or reset has
+no proved equal is changed, one that the routed netlist lacks is new, and a macro input whose net has no
+proved equal is changed too. A pair that the sweep fails to prove would count as a change, so the script
+compares what it finds with ``eco/changes.txt`` and stops on any difference. For each change the script copies
+the new netlist's fan-in cone and stops at every net that has a proved equal in the routed netlist, so the old
+logic is reused wherever it already computes the value. Release 1.2's patch held 13 changed registers
+(``result_data[12:4]`` of the core bridge for the TC_CFG read, ``read_data`` bits 5, 16 and 17 and ``irq`` of
+the bus side), 16 new registers, the enables of two clock gates (the bridge's event gate and the bus side's
+register gate), 160 logic cells, and loads on 192 nets of the routed design.
 
 The ECO stage (``flow/eco.tcl``) reads ``build/flow/final.odb`` and runs the patch as database edits by name.
 It disconnects the data pins of the changed registers and the enables of the two gates, connects the copied
-cones, and sweeps the cells whose outputs then load nothing (the old read multiplexer bits and their buffers
-and diodes, 84 cells). A net whose pins changed loses its wires.
+cones, and sweeps the cells whose outputs then load nothing (in release 1.2 the old read multiplexer bits
+and their buffers and diodes, 84 cells). A net whose pins changed loses its wires.
 
 The new cells are placed by relaxation, each at the weighted mean place of what it connects to, a new
 register behind a gate of a few registers among that gate's registers, and then legalized with every start
@@ -524,14 +525,15 @@ database in ``build/eco``, and the GDS is merged as in the flow.
 Checks of the ECO
 ~~~~~~~~~~~~~~~~~
 
-The ECO's sign-off configuration ``signoff/xpdr_eco1.toml`` (run name ``xpdr-eco1``) includes the locked limits
-of ``xpdr``, takes its design and bench from the patched copy and its synthesis netlist from the patched RTL,
-and compares the final layout with release 1.1's rebuilt routed database in a ``[frozen]`` table (ports, pins,
-pin order, outline, placement and clock tree). The cells that the sweep removes and the new clock sinks are
-its only exceptions, listed by the ECO stage and kept in ``signoff/xpdr_eco1_frozen.toml``, which must equal
-the list just built. Its goals are the workload power of at most 52.0 mW, as at release 1.1, and at most 412
-added cells: the cones' 176 cells, a tap for each of the 192 reused nets at most, and repair buffers up to a
-quarter of the cones' cells. The equivalence check proves the routed netlist against the patched RTL's
-synthesis, and every target of release 1.1 is judged again on the ECO's layout. ``make check-eco-scope``
-reads both routed netlists and fails when a start cell is missing or resized or a start pin has left its net,
-other than the pins that the patch rewires.
+An ECO has a sign-off configuration of its own. Release 1.2's, ``signoff/xpdr_eco1.toml`` at its commit
+(run name ``xpdr-eco1``), included the locked limits of ``xpdr``, took its design and bench from the patched
+copy and its synthesis netlist from the patched RTL, and compared the final layout with release 1.1's
+rebuilt routed database in a ``[frozen]`` table (ports, pins, pin order, outline, placement and clock tree).
+The cells that the sweep removed and the new clock sinks were its only exceptions, listed by the ECO stage and
+kept in ``signoff/xpdr_eco1_frozen.toml``, which had to equal the list just built. Its goals were the
+workload power of at most 52.0 mW, as at release 1.1, and at most 412 added cells: the cones' 176 cells, a
+tap for each of the 192 reused nets at most, and repair buffers up to a quarter of the cones' cells. The
+equivalence check proved the routed netlist against the patched RTL's synthesis, and every target of release
+1.1 was judged again on the ECO's layout. ``make check-eco-scope`` reads both routed netlists and fails when
+a start cell is missing or resized or a start pin has left its net, other than the pins that the patch
+rewires.

@@ -118,6 +118,10 @@ cases again (about five minutes, mostly the telecommand segments).
      - as telecommand
      - as telecommand
      - 8 kHz at 2000 bit/s
+   * - tc_level
+     - as telecommand
+     - as telecommand
+     - the telecommand run's first segment (16 kHz at 4000 bit/s)
 
 The plan's acquisition case, 2B_L = 100 Hz with a 500 Hz/s sweep over a 200 kHz offset, takes several
 seconds of signal and is shown by the carrier model's own test. The bench uses a loop 200 times wider and a
@@ -189,6 +193,14 @@ Runs
        All 1,024 samples are then read against the model's baseband stream at the samples that the two
        starts select: words 0 to 39 of SNAP0 from the second capture, the rest from the first. BUSY is low
        and SNAP_DONE stays clear after the reset.
+   * - ``tc_level``
+     - The FIFO level interrupt on the six words of one telecommand case, with the decoder holding
+       ``tc_ready`` low except for single takes. LEVEL_THRESH written with byte strobes. The first rise onto
+       LEVEL_THRESH = 1 (the bit, ``irq`` and the delay from the push edge to the bit). A push and a decoder
+       take in the same clock at LEVEL_THRESH - 1. An AXI reset in the clocks of a push. A fall below the
+       threshold, then a W1C write retiring on the edge that sets the bit. Thresholds written at and below the
+       level. Standby entered at the threshold with the output word taken in standby, and the next rise after
+       the exit. A core reset with the bit set (below).
 
 Checks from the specification
 -----------------------------
@@ -415,6 +427,10 @@ Results
      - passes
 
 The runs take about 37 s together, and the build 5 to 15 minutes, depending on the load of the machine.
+The ``tc_level`` run is not in the table, because it came after run 14. It needs 3.4 million clocks, as
+many as the telecommand run, and with it the ten runs took 44 to 48 s together in the sign-off's bench checks
+of runs 30 to 34, against the plan's 40 s. The sign-off notes that this slows its netlist simulations and
+mutants.
 
 With these runs the sign-off's mutant check of run 14 caught 30 of the 30 mutants drawn over all modules and
 19 of the 20 drawn in control logic. The survivor (109) sets the correlator dump's ``hold_valid`` in every
@@ -509,25 +525,20 @@ mutant check caught 30 of the 30 mutants drawn over all modules and 18 of the 20
   and both fail on copies that differ where they compare (``make prove-bridge``, ``make
   prove-bridge-fails``, in CI). Together they cover the register block, so mutant 91 changes no output.
 
-Release 1.2's bench
+Level interrupt run
 -------------------
 
-Release 1.2 changes the testbench by the patch ``eco/tb.patch``, applied to a copy with the RTL patch. The
-``registers`` run reads the release 1.2 map (VERSION 0x0002, IRQ_ENABLE and IRQ_STATUS bit 5, TC_CFG bits
-[12:4]), and a tenth run, ``tc_level``, tests the level interrupt from the ports, each case written from the
-interface page's rows. Words reach the FIFO only through the demodulator, one every 560,000 clocks at
-4,000 bit/s, so the run shares the six words of one telecommand case among its cases: the first rise (with
-``irq`` and the delay from the push edge to the bit), a push and a decoder take in the same clock at
-LEVEL_THRESH - 1, thresholds written at and below the level, an AXI reset in the clocks of a push, a W1C
-write retiring on the edge that sets the bit, standby entered at the threshold with the output word taken in
-standby, and a core reset with the bit set. The case gives the push clocks of its first two words; a later
-word can move by some decimator blocks, so a step that must meet a push is repeated at every block of a
-window around its nominal clock until the level shows the word. The run fails on release 1.1's RTL and on
-four wrong variants of the RTL patch (an event on any level change, a compare of level >= threshold, the
-take ignored, the W1C write winning over the event).
+The ``tc_level`` run tests the FIFO level interrupt from the ports, each case written from the interface page.
+Words reach the FIFO only through the demodulator, one every 560,000 clocks at 4,000 bit/s, so the run shares
+the six words of one telecommand case among its cases. The case gives the push clocks of its first two words.
+A later word can move by some decimator blocks, so a step that must meet a push is repeated at every block of
+a window around its nominal clock until the level shows the word. The ``registers`` run reads VERSION 0x0002
+and takes IRQ_ENABLE and IRQ_STATUS bit 5 and TC_CFG bits [12:4] into its reset values and patterns. The
+``tc_level`` run was seen to fail on release 1.1's RTL, which lacks the interrupt, and on four wrong variants
+of the interrupt (an event on any level change, a compare of level >= threshold, the take ignored, the W1C
+write winning over the event).
 
-The run needs 3.4 million clocks, as many as the telecommand run, so the ten runs take 44 to 48 s together
-(sign-off runs 30 to 34) against the plan's 40 s; the sign-off notes that this slows its netlist simulations and
-mutants. Two cases are thin. After the core reset no word is pushed, because a word costs 630,000 clocks,
-so the absence of an event until a threshold is written again is checked for 2,000 clocks only; and no push
-is made with LEVEL_THRESH = 0.
+Two cases are thin. After the core reset no word is pushed, because a word costs 630,000 clocks, so the
+absence of an event until a threshold is written again is checked for 2,000 clocks only. No push is made
+with LEVEL_THRESH = 0, and the run reaches a level of 3 at most, so the thresholds of 0, 257 and 258 are tested
+on the model only (``model/tests/test_tc_level.py``), not on the RTL.

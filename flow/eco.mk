@@ -1,6 +1,8 @@
-# Release 1.2: a functional change made as an ECO on release 1.1's routed database. The frozen sources are
-# copied into the build folder and the patches in eco/ applied to the copy; the patched RTL is synthesized
-# again, and the ECO stage brings the changed registers' cones into build/flow/final.odb.
+# A functional change made as an ECO on this release's routed database (build/flow/final.odb). The change is
+# written as patches and a list of changed registers in eco/ (eco/*.patch, eco/changes.txt; release 1.2's
+# are at its own commit). The sources are copied into the build folder and the patches applied to the copy;
+# the patched RTL is synthesized again, and the ECO stage brings the changed registers' cones into the
+# routed database. Without a patch in eco/ the ECO targets stop at once.
 ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(wildcard eco/*.patch)
@@ -11,6 +13,7 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 
 # The copy is made again whenever a frozen file or a patch changes
 eco-src:
+	@if [ -z "$(ECO_PATCHES)" ]; then echo "eco: no patch in eco/, so there is no ECO to build"; exit 1; fi
 	@if $(STAMP) check $(ECO_SRC)/inputs.sha $(ECO_FROZEN) $(ECO_PATCHES); then echo "eco sources: current"; else \
 	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests && \
 	  cp -r rtl tb $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/ && \
@@ -98,8 +101,10 @@ check-eco-scope-fails:
 eco-picture: $(ECO_BUILD)/final.gds
 	$(ECO_SCOPE) --eco $(ECO_BUILD)/final.v --write-added $(ECO_BUILD)/added_cells.txt
 	klayout -b -r flow/picture_marked.py -rd gds=$(ECO_BUILD)/final.gds -rd def=$(ECO_BUILD)/final.def \
-	  -rd cells=$(ECO_BUILD)/added_cells.txt -rd png=doc/xpdr_eco1_layout.png -rd width=640 \
+	  -rd cells=$(ECO_BUILD)/added_cells.txt -rd png=$(ECO_BUILD)/eco_layout.png -rd width=640 \
 	  > $(ECO_BUILD)/picture.log 2>&1 || (tail -5 $(ECO_BUILD)/picture.log; false)
 
-# The ECO's own checks join the project's list of checks seen to fail
-checks-fails: check-eco-scope-fails eco-patch-fails
+# The ECO's own checks on bad inputs, for the job that brings a patch (the list check's bad input drops a
+# register of release 1.2's list; the next ECO names one of its own)
+.PHONY: eco-checks-fails
+eco-checks-fails: check-eco-scope-fails eco-patch-fails

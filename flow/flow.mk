@@ -125,11 +125,11 @@ ir-sources: $(FLOW_BUILD)/final.odb
 	$(PYTHON) flow/ir_sources.py $(FLOW_BUILD)/final.def signoff/xpdr_feed_200um.toml --rail-pitch 200
 	$(PYTHON) flow/ir_sources.py $(FLOW_BUILD)/final.def signoff/xpdr_feed_ends.toml --ends
 
-# Hand-off views of the routed block for chip integration: release 1.2's, from the ECO's database, unless
-# VIEWS_LAYOUT names another layout folder (build/flow for release 1.1) with its sign-off timing folder
-VIEWS_LAYOUT ?= build/eco
+# Hand-off views of the routed block for chip integration, from the layout folder VIEWS_LAYOUT with the
+# sign-off's timing folder VIEWS_TIMING
+VIEWS_LAYOUT ?= build/flow
 VIEWS_BUILD ?= build/views
-VIEWS_TIMING ?= build/signoff/xpdr-eco1/timing
+VIEWS_TIMING ?= build/signoff/xpdr/timing
 VIEWS_MODES = func shift
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_LIBERTY = $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS_BUILD)/xpdr_$(mode)_%.lib))

@@ -63,17 +63,41 @@ the SRAM and the prefetch register stay there through standby and follow once ``
 A reset clears the pointers, the count and both registers, so the words held are lost. ``tc_valid`` is low in
 reset.
 
+Level event
+-----------
+
+``level_event`` tells the register block that the level has risen onto the software threshold
+``level_thresh`` (TC_CFG.LEVEL_THRESH, 9 bits). It is a register on ``clk``, high for the one clock after an
+edge at which an accepted push, with no word taken by the decoder at that edge, finds the level at
+``level_thresh`` - 1. Only such a push raises the level, and by one word, so this is exactly the edge at which
+the level rises from ``level_thresh`` - 1 to ``level_thresh``. A push and a take in the same clock leave the
+level where it is and raise nothing, and so does a push that overflows.
+
+``level_thresh`` = 0 never raises the event. The level reaches at most 258, so thresholds of 259 to 511 never
+raise it either. The compare uses the threshold held before the edge, so a new threshold counts from the next
+push on, and a threshold written at or below the level raises nothing until the level has fallen below it and
+risen back.
+
+``level_event`` holds while ``clk`` is stopped, so a rise at the last edge before standby leaves it high
+through standby. The core bridge takes only its rising edge, so that rise counts once. A reset clears it.
+
 Verification and implementation
 -------------------------------
 
-``model/xpdr_model/tc_fifo.py`` is a cycle-exact model. ``tests/unit/run_tc_fifo.sh`` drives the RTL and the
-model with the same inputs for 4,297 clocks and compares ``tc_valid``, ``tc_data``, ``level`` and
-``overflow_event`` on every clock. The bench's SRAM returns garbage on any clock without a read. The run
-covers back-to-back pushes with a drain at one word per clock, ready patterns 1, 1, 0 and random, a full
-FIFO with overflow, standby with a word pending (the clock stops and ready toggles, the word is taken once),
-and standby entered with ready held at 1.
+``model/xpdr_model/tc_fifo.py`` is a cycle-exact model, the level event included.
+``tests/unit/run_tc_fifo.sh`` drives the RTL and the model with the same inputs for 4,297 clocks and compares
+``tc_valid``, ``tc_data``, ``level`` and ``overflow_event`` on every clock. The bench's SRAM returns garbage
+on any clock without a read. The run covers back-to-back pushes with a drain at one word per clock, ready
+patterns 1, 1, 0 and random, a full FIFO with overflow, standby with a word pending (the clock stops and ready
+toggles, the word is taken once), and standby entered with ready held at 1. The model's level event is tested
+by ``model/tests/test_tc_level.py``: one rise onto each threshold from 1 to 258 as the FIFO fills, none for 0
+and 259 to 511, a push with a take at ``level_thresh`` - 1, a fall below the threshold and a new rise,
+threshold writes at and below the level and on the edge of a push, the event held while ``clk`` is stopped,
+and random traffic against the rule read off the level trace. The RTL's level event is tested at the ports by
+the bench's ``tc_level`` run (:doc:`../verification`).
 
-Trial synthesis against the slow Liberty gives 246 cells, 78 of them flip-flops (16 in the read register).
+Trial synthesis against the slow Liberty gave 246 cells, 78 of them flip-flops (16 in the read register).
 Static timing at 6.54 ns (7.142 ns less 0.6 ns), with 3.9 ns input delay on ``tc_ready`` and 5.4 ns on the
-SRAM read data, meets setup with 0.25 ns of slack on the worst path, from ``tc_ready`` to the
-prefetch register. Wire load and placement are not included in that figure.
+SRAM read data, met setup with 0.25 ns of slack on the worst path, from ``tc_ready`` to the
+prefetch register. Wire load and placement are not included in that figure. Both figures are from the FIFO
+before the level event was added and were not measured again.

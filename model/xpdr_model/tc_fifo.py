@@ -6,11 +6,15 @@ DEPTH = 256
 class TcFifo:
     """256-word FIFO on a single-port SRAM with prefetch and decoder output registers.
 
-    step(push, push_data, stby_drain, tc_ready, clock_running=True) models one edge of clk_free, and
-    of clk when clock_running (clk stopped means standby, with stby_drain 1 and no push). It returns the outputs seen during the cycle before that edge as a dict with tc_data,
-    tc_valid, level, overflow_event and transfer (a word was taken by the decoder at this edge).
+    step(push, push_data, stby_drain, tc_ready, clock_running=True, level_thresh=0) models one edge of
+    clk_free, and of clk when clock_running (clk stopped means standby, with stby_drain 1 and no push).
+    level_thresh is TC_CFG.LEVEL_THRESH in the cycle before the edge. It returns the outputs seen during
+    that cycle as a dict with tc_data, tc_valid, level, overflow_event, level_event and transfer (a word
+    was taken by the decoder at this edge).
     Reads are speculative: a word read from the SRAM that finds no free register is dropped and
     read again, and the SRAM head only advances when a word is accepted.
+    level_event is high for the one clock after an edge at which the level rose from level_thresh - 1
+    to level_thresh, which needs an accepted push and no word taken. A threshold of 0 never raises it.
     """
 
     def __init__(self):
@@ -27,13 +31,16 @@ class TcFifo:
         self.tc_valid = 0
         self.tc_data = 0
         self.overflow_event = 0
+        self.level_event = 0
 
-    def step(self, push, push_data, stby_drain, tc_ready, clock_running=True):
+    def step(self, push, push_data, stby_drain, tc_ready, clock_running=True, level_thresh=0):
+        level = self.count + self.prefetch_valid + self.tc_valid
         outputs = {
             "tc_data": self.tc_data,
             "tc_valid": self.tc_valid,
-            "level": self.count + self.prefetch_valid + self.tc_valid,
+            "level": level,
             "overflow_event": self.overflow_event,
+            "level_event": self.level_event,
             "transfer": self.tc_valid and tc_ready,
         }
 
@@ -75,6 +82,11 @@ class TcFifo:
         next_head = (self.head + 1) % DEPTH if accept else self.head
         next_count = self.count + (1 if push_accept else 0) - (1 if accept else 0)
 
+        # level event: a push without a take at level_thresh - 1
+        level_thresh &= 0x1FF
+        level_rise = push_accept and not (self.tc_valid and tc_ready)
+        next_level_event = 1 if (level_rise and level_thresh != 0 and level == level_thresh - 1) else 0
+
         if not clock_running:
             self.tc_valid, self.tc_data = next_tc_valid, next_tc_data
             return outputs
@@ -92,4 +104,5 @@ class TcFifo:
         self.prefetch_valid, self.prefetch_data = next_prefetch_valid, next_prefetch_data
         self.tc_valid, self.tc_data = next_tc_valid, next_tc_data
         self.overflow_event = 1 if (push and not push_accept) else 0
+        self.level_event = next_level_event
         return outputs
