@@ -24,7 +24,8 @@ module bridge_miter (
   input  logic        overrun,
   input  logic        snap_done_event,
   input  logic        tc_overflow_event,
-  input  logic        locked
+  input  logic        locked,
+  input  logic        tc_level_event
 );
 
   // copy 0: reference, copy 1: changed
@@ -37,7 +38,7 @@ module bridge_miter (
   logic [1:0][7:0]  corr_win_addr;
   logic [1:0]       snap_win_rd;
   logic [1:0][8:0]  snap_win_addr;
-  logic [1:0][4:0]  event_out;
+  logic [1:0][5:0]  event_out;
 
   core_bridge u_reference (
     .clk               (clk),
@@ -68,6 +69,7 @@ module bridge_miter (
     .snap_done_event   (snap_done_event),
     .tc_overflow_event (tc_overflow_event),
     .locked            (locked),
+    .tc_level_event    (tc_level_event),
     .event_out         (event_out[0])
   );
 
@@ -100,6 +102,7 @@ module bridge_miter (
     .snap_done_event   (snap_done_event),
     .tc_overflow_event (tc_overflow_event),
     .locked            (locked),
+    .tc_level_event    (tc_level_event),
     .event_out         (event_out[1])
   );
 
@@ -117,7 +120,7 @@ module bridge_miter (
     .held        (held[0])
   );
 
-  gate_hold #(.WIDTH(15)) u_reference_event_hold (
+  gate_hold #(.WIDTH(18)) u_reference_event_hold (
     .clk         (clk),
     .enable      (u_reference.event_clock_enable),
     .test_enable (test_mode),
@@ -137,7 +140,7 @@ module bridge_miter (
     .held        (held[2])
   );
 
-  gate_hold #(.WIDTH(15)) u_changed_event_hold (
+  gate_hold #(.WIDTH(18)) u_changed_event_hold (
     .clk         (clk),
     .enable      (u_changed.event_clock_enable),
     .test_enable (test_mode),

@@ -19,7 +19,7 @@ module slave_miter (
   input  logic        result_error,
   input  logic [31:0] result_data,
   input  logic        stby_ack,
-  input  logic [4:0]  event_out
+  input  logic [5:0]  event_out
 );
 
   logic [1:0]       s_axi_awready;
@@ -99,7 +99,7 @@ module slave_miter (
       .held        (held[c][1])
     );
 
-    gate_hold #(.WIDTH(11)) u_bus_register_hold (
+    gate_hold #(.WIDTH(13)) u_bus_register_hold (
       .clk         (clk),
       .enable      (u_slave.bus_register_clock_enable),
       .test_enable (test_mode),
