@@ -108,10 +108,12 @@ module axi_regs_tb;
   logic [2:0]  bit_rate_sel;
   logic [15:0] costas_gains;
   logic [15:0] timing_gains;
+  logic [8:0]  level_thresh;
   logic        costas_lock = 1'b1;
   logic        bit_lock = 1'b0;
   logic [8:0]  tc_level = 9'd33;
   logic        tc_overflow_event = 1'b0;
+  logic        tc_level_event = 1'b0;
   logic        snap_start;
   logic        snap_busy = 1'b0;
   logic        snap_done_event = 1'b0;
@@ -148,8 +150,8 @@ module axi_regs_tb;
     .corr_win_rd(corr_win_rd), .corr_win_addr(corr_win_addr), .corr_win_done(corr_win_done),
     .corr_win_data(corr_win_data), .corr_win_err(corr_win_err),
     .subcarrier_16k(subcarrier_16k), .bit_rate_sel(bit_rate_sel), .costas_gains(costas_gains),
-    .timing_gains(timing_gains), .costas_lock(costas_lock), .bit_lock(bit_lock), .tc_level(tc_level),
-    .tc_overflow_event(tc_overflow_event),
+    .timing_gains(timing_gains), .level_thresh(level_thresh), .costas_lock(costas_lock), .bit_lock(bit_lock),
+    .tc_level(tc_level), .tc_overflow_event(tc_overflow_event), .tc_level_event(tc_level_event),
     .snap_start(snap_start), .snap_busy(snap_busy), .snap_done_event(snap_done_event),
     .snap_win_rd(snap_win_rd), .snap_win_addr(snap_win_addr), .snap_win_done(snap_win_done),
     .snap_win_data(snap_win_data), .snap_win_err(snap_win_err)
@@ -448,6 +450,7 @@ module axi_regs_tb;
   logic [31:0] value2;
   logic [1:0] resp;
   logic [15:0] held_ratio;
+  logic [8:0]  held_threshold;
   logic [31:0] config_before[8];
   longint drain_time;
   longint done_time;
@@ -508,6 +511,26 @@ module axi_regs_tb;
   always @(posedge stby_drain) drain_time = $time;
   always @(posedge corr_win_done) done_time = $time;
 
+  // TC_LEVEL: the FIFO's event is a register on the gated clock, high for one clock or held while it stops
+  longint level_pulse_edge;
+  longint irq_rise;
+  longint irq_fall;
+  always @(posedge irq) irq_rise = $time;
+  always @(negedge irq) irq_fall = $time;
+
+  task automatic level_pulse(input int clocks);
+    @(posedge core_gclk);
+    level_pulse_edge = $time;
+    #100;
+    tc_level_event = 1'b1;
+    repeat (clocks) @(posedge core_gclk);
+    #100;
+    tc_level_event = 1'b0;
+  endtask
+
+  // LEVEL_THRESH write latency
+  longint threshold_change;
+
   initial begin
     add_register(16'h0100, 32'h0000_000F, 32'h0);
     add_register(16'h0200, 32'hFFFF_FFFF, 32'h0);
@@ -526,10 +549,10 @@ module axi_regs_tb;
     add_register(16'h0404, 32'h0001_FFFF, 32'h0);
     add_register(16'h0408, 32'h003F_FFFF, 32'h0);
     add_register(16'h0410, 32'h0000_FFFF, 32'd16);
-    add_register(16'h0500, 32'h0000_000F, 32'h0);
+    add_register(16'h0500, 32'h0000_1FFF, 32'h0);
     add_register(16'h0504, 32'h0000_FFFF, 32'h0);
     add_register(16'h0508, 32'h0000_FFFF, 32'h0);
-    add_register(16'h0010, 32'h0000_001F, 32'h0);
+    add_register(16'h0010, 32'h0000_003F, 32'h0);
     model_reset();
 
     // the port raises no ready in reset
@@ -543,7 +566,7 @@ module axi_regs_tb;
 
     $display("reset values and identification");
     read(16'h0000, 32'h5850_4452, OKAY);
-    read(16'h0004, {16'h0001, 8'd78, 8'd26}, OKAY);
+    read(16'h0004, {16'h0002, 8'd78, 8'd26}, OKAY);
     read(16'h0008, 32'h4, OKAY);
     foreach (rw_registers[k]) read(rw_registers[k].address, rw_registers[k].reset_value, OKAY);
     read(16'h0104, {7'd0, 9'd33, 8'd0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0}, OKAY);
@@ -570,6 +593,9 @@ module axi_regs_tb;
     end
     if (sweep_rate !== model[16'h020C] || chip_rate !== model[16'h0400] || {ratio_den, ratio_num} !== model[16'h0300]) begin
       fail("configuration outputs differ from the register model");
+    end
+    if (level_thresh !== model[16'h0500][12:4] || {bit_rate_sel, subcarrier_16k} !== model[16'h0500][3:0]) begin
+      fail("TC_CFG outputs differ from the register model");
     end
 
     $display("command pulses");
@@ -825,6 +851,7 @@ module axi_regs_tb;
     read(16'h0008, 32'h7, OKAY);
     gated_before = gated_edges;
     held_ratio = ratio_num;
+    held_threshold = level_thresh;
     read(16'h0300, model[16'h0300], OKAY);
     read(16'h0304, 32'hDEAD_BEEF, OKAY);
     read_value(16'h0230, value, resp);
@@ -832,11 +859,13 @@ module axi_regs_tb;
     if (resp !== OKAY || value2[7:0] !== 8'(value / 3)) fail("F_LO and F_HI in standby");
     write(16'h0300, 32'h0001_0001, SLVERR);
     write(16'h0400, 32'h5, SLVERR);
+    write(16'h0500, 32'h0000_1FF0, SLVERR);
     read(16'h1000, 32'h0, SLVERR);
     read(16'h2000, 32'h0, SLVERR);
     axi_cycles(4);
     if (gated_edges != gated_before) fail("core clock ran in standby");
     if (ratio_num !== held_ratio) fail("configuration changed in standby");
+    if (level_thresh !== held_threshold) fail("LEVEL_THRESH changed in standby");
     write(16'h0008, 32'h0, OKAY);
     wait (stby_drain == 1'b0);
     axi_cycles(2);
@@ -1004,6 +1033,219 @@ module axi_regs_tb;
       if (read_okay == 0 || read_error == 0 || write_okay == 0 || write_error == 0) fail("core reset sweep missed an outcome");
     end
     corr_delay = 3;
+
+    $display("LEVEL_THRESH field");
+    write(16'h0500, 32'h0, OKAY);
+    read(16'h0500, 32'h0, OKAY);
+    if (level_thresh !== 9'd0) fail("LEVEL_THRESH output after writing 0");
+    // the field spans byte lanes 0 and 1
+    write(16'h0500, 32'hFFFF_FFFF, OKAY, 4'b0001);
+    read(16'h0500, 32'h0000_00FF, OKAY);
+    if (level_thresh !== 9'h00F) fail($sformatf("LEVEL_THRESH %h after a byte 0 write", level_thresh));
+    write(16'h0500, 32'hFFFF_FFFF, OKAY, 4'b0010);
+    read(16'h0500, 32'h0000_1FFF, OKAY);
+    if (level_thresh !== 9'h1FF) fail($sformatf("LEVEL_THRESH %h after a byte 1 write", level_thresh));
+    write(16'h0500, 32'h0000_0000, OKAY, 4'b1100);
+    read(16'h0500, 32'h0000_1FFF, OKAY);
+    write(16'h0500, 32'hFFFF_E00E, OKAY);
+    read(16'h0500, 32'h0000_000E, OKAY);
+    if (level_thresh !== 9'd0 || bit_rate_sel !== 3'd7 || subcarrier_16k !== 1'b0) fail("TC_CFG outputs after 0xFFFFE00E");
+    // a core register write takes effect at the third core_clk edge after the handshake
+    axi_cycles(4);
+    aw_times.delete();
+    w_times.delete();
+    threshold_change = 0;
+    fork
+      begin
+        @(level_thresh);
+        threshold_change = $time;
+      end
+    join_none
+    write(16'h0500, 32'h0000_0C85, OKAY);
+    begin
+      longint handshake;
+      longint clocks;
+      handshake = aw_times[0] > w_times[0] ? aw_times[0] : w_times[0];
+      clocks = (threshold_change - handshake + longint'(clock_skew) + CORE_PERIOD / 2) / CORE_PERIOD;
+      if (clocks != 3) fail($sformatf("LEVEL_THRESH took effect %0d core clocks after the handshake", clocks));
+    end
+    read(16'h0500, 32'h0000_0C85, OKAY);
+    if (level_thresh !== 9'd200) fail($sformatf("LEVEL_THRESH %0d, expected 200", level_thresh));
+    model[16'h0500] = 32'h0000_0C85;
+    aw_times.delete();
+    w_times.delete();
+
+    $display("TC_LEVEL interrupt");
+    write(16'h0010, 32'h20, OKAY);
+    model[16'h0010] = 32'h20;
+    write(16'h000C, 32'h3F, OKAY);
+    axi_cycles(2);
+    read(16'h000C, 32'h0, OKAY);
+    if (irq) fail("irq high before the TC_LEVEL event");
+    irq_rise = 0;
+    level_pulse(1);
+    axi_cycles(5);
+    read(16'h000C, 32'h20, OKAY);
+    if (!irq) fail("irq low with TC_LEVEL set and enabled");
+    // the bit within three axi_clk cycles of the pulse, irq one cycle after the bit
+    if (irq_rise == 0 || irq_rise - level_pulse_edge > 4 * 2 * CORE_PERIOD) begin
+      fail($sformatf("irq rose %0d ps after the TC_LEVEL pulse", irq_rise - level_pulse_edge));
+    end
+    $display("  irq %0d ps after the TC_LEVEL pulse", irq_rise - level_pulse_edge);
+    // masking, and a clear of the other bits leaves TC_LEVEL
+    write(16'h0010, 32'h1F, OKAY);
+    axi_cycles(2);
+    if (irq) fail("irq high with TC_LEVEL masked");
+    write(16'h000C, 32'h1F, OKAY);
+    read(16'h000C, 32'h20, OKAY);
+    write(16'h0010, 32'h20, OKAY);
+    axi_cycles(2);
+    if (!irq) fail("irq low after enabling TC_LEVEL");
+    write(16'h000C, 32'h20, OKAY);
+    axi_cycles(2);
+    read(16'h000C, 32'h0, OKAY);
+    if (irq) fail("irq high after clearing TC_LEVEL");
+    // a pulse held high counts once, also across standby, where the FIFO's event holds with its clock
+    fork
+      level_pulse(12);
+    join_none
+    axi_cycles(6);
+    read(16'h000C, 32'h20, OKAY);
+    write(16'h000C, 32'h20, OKAY);
+    axi_cycles(4);
+    read(16'h000C, 32'h0, OKAY);
+    wait (tc_level_event == 1'b0);
+    fork
+      begin
+        @(posedge core_gclk);
+        #100;
+        tc_level_event = 1'b1;
+      end
+    join_none
+    axi_cycles(6);
+    write(16'h000C, 32'h20, OKAY);
+    write(16'h0008, 32'h1, OKAY);
+    wait (root_enable == 1'b0);
+    axi_cycles(4);
+    read(16'h000C, 32'h0, OKAY);
+    write(16'h0008, 32'h0, OKAY);
+    wait (stby_drain == 1'b0);
+    axi_cycles(6);
+    read(16'h000C, 32'h0, OKAY);
+    @(posedge core_gclk);
+    #100;
+    tc_level_event = 1'b0;
+    axi_cycles(6);
+    read(16'h000C, 32'h0, OKAY);
+    if (irq) fail("irq high after a held TC_LEVEL pulse was cleared");
+
+    $display("IRQ_STATUS write of 1 to TC_LEVEL and a new TC_LEVEL event on the same edge");
+    // The bit is set at the edge before irq rises, and the write retires one axi_clk cycle after its
+    // handshake. A bit set at or after the retire edge must stay set, and no event may be lost.
+    begin
+      int kept;
+      int cleared;
+      int same_edge;
+      longint retire;
+      longint set_edge;
+      logic expect_set;
+      kept = 0;
+      cleared = 0;
+      same_edge = 0;
+      for (int offset = 0; offset < 16; offset++) begin
+        write(16'h000C, 32'h3F, OKAY);
+        axi_cycles(3);
+        if (irq) fail("irq high before the TC_LEVEL sweep step");
+        irq_rise = 0;
+        irq_fall = 0;
+        aw_times.delete();
+        w_times.delete();
+        // the write is posted four axi_clk cycles after the start, the pulse 0 to 15 core_clk cycles
+        @(posedge axi_clk);
+        #1;
+        fork
+          begin
+            axi_cycles(4);
+            #1;
+            post_write(16'h000C, 32'h20);
+          end
+          begin
+            repeat (offset) @(posedge core_gclk);
+            level_pulse(1);
+          end
+        join
+        drain_master();
+        axi_cycles(6);
+        read_value(16'h000C, value, resp);
+        retire = (aw_times[0] > w_times[0] ? aw_times[0] : w_times[0]) + 2 * CORE_PERIOD;
+        if (irq_rise == 0) begin
+          fail($sformatf("TC_LEVEL event lost beside a write of 1, offset %0d", offset));
+          continue;
+        end
+        set_edge = irq_rise - 2 * CORE_PERIOD;
+        expect_set = set_edge >= retire;
+        if (resp !== OKAY || value[5] !== expect_set) begin
+          fail($sformatf("TC_LEVEL %0d with the bit set %0d ps after the write's retire edge, offset %0d",
+                         value[5], set_edge - retire, offset));
+        end
+        if (!expect_set && irq_fall != retire + 2 * CORE_PERIOD) begin
+          fail($sformatf("irq fell %0d ps after the write's retire edge", irq_fall - retire));
+        end
+        if (set_edge == retire) same_edge++;
+        if (value[5]) kept++;
+        else cleared++;
+      end
+      $display("  %0d kept, %0d cleared, %0d on the retire edge", kept, cleared, same_edge);
+      if (same_edge == 0 || kept == 0 || cleared == 0) fail("TC_LEVEL sweep missed the write's retire edge");
+    end
+    write(16'h000C, 32'h3F, OKAY);
+    aw_times.delete();
+    w_times.delete();
+
+    $display("AXI reset alone with a TC_LEVEL event in flight");
+    level_pulse(1);
+    axi_cycles(5);
+    if (!irq) fail("irq low before the AXI reset");
+    #3000;
+    axi_rst_n = 1'b0;
+    master_flush();
+    axi_cycles(3);
+    level_pulse(1);
+    axi_cycles(5);
+    if (irq) fail("irq high during the AXI reset");
+    @(negedge axi_clk);
+    #2000;
+    axi_rst_n = 1'b1;
+    wait (awready && wready && arready);
+    read(16'h000C, 32'h0, OKAY);
+    read(16'h0010, 32'h0, OKAY);
+    model[16'h0010] = 32'h0;
+    read(16'h0500, 32'h0000_0C85, OKAY);
+    if (level_thresh !== 9'd200) fail("AXI reset changed LEVEL_THRESH");
+    write(16'h0010, 32'h20, OKAY);
+    model[16'h0010] = 32'h20;
+    level_pulse(1);
+    axi_cycles(5);
+    read(16'h000C, 32'h20, OKAY);
+    if (!irq) fail("TC_LEVEL after the AXI reset");
+
+    $display("core reset alone with TC_LEVEL set");
+    core_rst_n = 1'b0;
+    axi_cycles(2);
+    if (level_thresh !== 9'd0) fail("core reset left LEVEL_THRESH");
+    @(negedge axi_clk);
+    #1500;
+    core_rst_n = 1'b1;
+    wait (dut.u_slave.core_ready);
+    axi_cycles(2);
+    read(16'h000C, 32'h20, OKAY);
+    if (!irq) fail("core reset cleared irq");
+    read(16'h0500, 32'h0, OKAY);
+    model_reset();
+    model[16'h0010] = 32'h20;
+    foreach (rw_registers[k]) read(rw_registers[k].address, model[rw_registers[k].address], OKAY);
+    write(16'h000C, 32'h20, OKAY);
+    read(16'h000C, 32'h0, OKAY);
 
     axi_cycles(10);
     if (write_beats_extra != 0 || read_beats_extra != 0) fail("extra response beats");

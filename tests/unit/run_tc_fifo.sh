@@ -12,7 +12,7 @@ verilator --binary --timing --assert -j 4 -Wno-fatal --timescale 1ns/100ps --top
   -Mdir "$work/obj" "$root/rtl/tc_fifo.sv" "$root/tests/unit/tc_fifo_tb.sv" > "$work/build.log" 2>&1 \
   || { cat "$work/build.log"; exit 1; }
 
-"$work/obj/Vtc_fifo_tb" +cycles="$work/cases/tc_fifo.cycles" > "$work/run.log" 2>&1 || true
+"$work/obj/Vtc_fifo_tb" +cycles="$work/cases/tc_fifo.cycles" +segments="$work/cases/tc_fifo.segments" > "$work/run.log" 2>&1 || true
 grep '^tc_fifo' "$work/run.log" || true
 if grep -q '^PASS' "$work/run.log" && ! grep -q 'FAIL' "$work/run.log"; then
   echo "1 passed, 0 failed"
