@@ -88,9 +88,23 @@ command = "tests/unit/run_turnaround.sh"
 says = "FAIL turnaround"
 release = true
 
-# D6: correlator that takes every other sample; the workload's figure reads 16
+# D6: correlator that takes every other sample; the bench stops it at the first bank comparison, and the
+# workload run's figure reads 16 (run 16a)
 [[fault]]
 name = "correlator_skips_samples"
 patch = "tests/faults/correlator_skips_samples.patch"
 fails = "bench"
 release = true
+
+# G3: the level event ignores a word taken in the clock of the push
+[[fault]]
+name = "level_event_on_push"
+patch = "tests/faults/level_event_on_push.patch"
+fails = "bench:run/test=tc_level"
+release = true
+
+# Faults of release 1.2 that no longer apply. G1 and G2 plant their bugs in the ECO stage (flow/eco.tcl), and
+# release 1.3 runs no ECO, so no check of this configuration reads that script. Their patches were removed, and
+# release 1.2 (commit 4ca7b22) keeps them with its ECO configuration.
+# G1 eco_repair_on_start_nets: repair free to buffer any start net
+# G2 eco_first_equal_net: reused values taken from the first equal net, the root of its tree, with no tap
