@@ -114,6 +114,116 @@ def failed_ir(source, target):
     print(f"bad_inputs: ir check of {source} marked failed in {target}")
 
 
+def raise_figure(source, target, pattern, amount, digits, what):
+    """The first line matching pattern gets amount added to the figure in its second group."""
+    lines = open(source).read().splitlines()
+    for index, line in enumerate(lines):
+        row = re.match(pattern, line)
+        if row:
+            lines[index] = f"{row.group(1)}{float(row.group(2)) + amount:.{digits}f}{row.group(3)}"
+            break
+    else:
+        sys.exit(f"bad_inputs: no {what} in {source}")
+    open(target, "w").write("\n".join(lines) + "\n")
+    print(f"bad_inputs: {what} raised by {amount:g} in {target}")
+
+
+def clock_power_over(source, target):
+    """The clock buffers' row of a power breakdown raised by 7 mW, so that it is over the 7.0 mW goal."""
+    raise_figure(source, target, r"(clock buffers and inverters\s+\d+\s+)(\d+\.\d+)(.*)$", 7.0, 2,
+                 "clock buffers' row")
+
+
+def raise_arrival(source, target):
+    """The slow corner's core_clk register insertion raised by 2 ns, over the 1.8 ns goal whatever it was."""
+    raise_figure(source, target, r"(\S+: slow core_clk\s+registers\s+\d+ pins, insertion )(-?\d+\.\d+)( ns.*)$",
+                 2.0, 3, "slow core_clk registers line")
+
+
+def spread_group(source, target):
+    """One register of the inferred gate with the tightest span limit moved 50 um past that limit."""
+    import clock_spans
+    import liberty
+    try:
+        cells = liberty.read_cells(clock_spans.DEFAULT_LIBERTY)
+        components, nets = clock_spans.read_def(source, with_nets=True)
+        masters = {name: master for name, (master, _, _) in components.items()}
+        groups = clock_spans.groups(masters, nets, cells)
+    except (clock_spans.CannotRun, ValueError, OSError) as reason:
+        sys.exit(f"bad_inputs: {reason}")
+    limits = {}
+    for gate, (registers, buffers) in sorted(groups.items()):
+        stages = max(stage for _, stage in registers)
+        if stages > 1:
+            continue
+        leaves = [master for _, master, stage in buffers if stage == stages] if stages else []
+        limits[gate] = min((clock_spans.LEAF_SPAN_UM.get(cell, 120.0) for cell in leaves), default=120.0)
+    if not limits:
+        sys.exit(f"bad_inputs: no inferred gate with at most one buffer level in {source}")
+    chosen = min(sorted(limits), key=lambda gate: limits[gate])
+    distance = limits[chosen] + 50.0
+    register = sorted(name for name, _ in groups[chosen][0])[0]
+    text = open(source).read()
+    width = int(re.search(r"^DIEAREA \( -?\d+ -?\d+ \) \( (\d+) \d+ \)", text, re.M).group(1))
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    lines = text.split("\n")
+    start = lines.index(next(line for line in lines if line.startswith("COMPONENTS ")))
+    for index in range(start, len(lines)):
+        words = lines[index].split()
+        if words[:1] == ["-"] and words[1].replace("\\", "") == register:
+            placed = re.search(r"\( (-?\d+) (-?\d+) \)", lines[index])
+            x = int(placed.group(1))
+            moved = x + int(distance * units) if x < width / 2 else x - int(distance * units)
+            moved_place = f"( {moved} {placed.group(2)} )"
+            lines[index] = lines[index][:placed.start()] + moved_place + lines[index][placed.end():]
+            break
+    open(target, "w").write("\n".join(lines))
+    print(f"bad_inputs: {register} of {chosen}'s group moved {distance:.0f} um in {target}")
+
+
+def drop_island(source, target):
+    """The spare island farthest from the others leaves the routed DEF, its tie nets with it."""
+    lines = open(source).read().splitlines(keepends=True)
+    places = {}
+    for line in lines:
+        match = re.match(r"\s*- spare_(\d+)_\S+ \S+ \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", line)
+        if match:
+            places.setdefault(match.group(1), (int(match.group(2)), int(match.group(3))))
+    if len(places) < 2:
+        sys.exit(f"bad_inputs: fewer than two spare islands in {source}")
+
+    def isolation(island):
+        x, y = places[island]
+        return min((x - ox) ** 2 + (y - oy) ** 2 for other, (ox, oy) in places.items() if other != island)
+
+    victim = max(sorted(places), key=isolation)
+    prefix = f"spare_{victim}_"
+    kept = []
+    section = None
+    skipping = False
+    dropped = {"COMPONENTS": 0, "NETS": 0}
+    for line in lines:
+        words = line.split()
+        if words[:1] in (["COMPONENTS"], ["NETS"]):
+            section = words[0]
+        elif words[:1] == ["END"]:
+            section = None
+        elif section and words[:1] == ["-"]:
+            skipping = words[1].startswith(prefix)
+            dropped[section] += skipping
+        if not (section and skipping):
+            kept.append(line)
+        if skipping and line.rstrip().endswith(";"):
+            skipping = False
+    text = "".join(kept)
+    for section, count in dropped.items():
+        text = re.sub(rf"^{section} (\d+) ;", lambda match: f"{section} {int(match.group(1)) - count} ;", text,
+                      count=1, flags=re.M)
+    open(target, "w").write(text)
+    print(f"bad_inputs: island {victim} ({dropped['COMPONENTS']} cells, {dropped['NETS']} nets) dropped from "
+          f"{source} in {target}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -132,6 +242,14 @@ def main():
     command = commands.add_parser("failed-ir", help=failed_ir.__doc__)
     command.add_argument("source")
     command.add_argument("target")
+    for name, action in (("clock-power-over", clock_power_over), ("raise-arrival", raise_arrival),
+                         ("spread-group", spread_group)):
+        command = commands.add_parser(name, help=action.__doc__)
+        command.add_argument("source")
+        command.add_argument("target")
+    command = commands.add_parser("drop-island", help=drop_island.__doc__)
+    command.add_argument("source")
+    command.add_argument("target")
     command = commands.add_parser("cut-chain", help=cut_chain.__doc__)
     command.add_argument("source")
     command.add_argument("target")
@@ -144,7 +262,8 @@ def main():
         cut_chain(args.source, args.target, args.chains)
         return
     actions = {"bypass-gates": bypass_gates, "extra-stage": extra_stage, "multicycle": multicycle,
-               "reverse-chain": reverse_chain, "failed-ir": failed_ir}
+               "reverse-chain": reverse_chain, "failed-ir": failed_ir, "clock-power-over": clock_power_over,
+               "raise-arrival": raise_arrival, "spread-group": spread_group, "drop-island": drop_island}
     actions[args.command](args.source, args.target)
 
 

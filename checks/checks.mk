@@ -14,10 +14,15 @@ EXPECT_MISSING = checks/expect_missing
 .PHONY: check-gating check-gating-fails check-carrier-path check-carrier-path-fails
 .PHONY: check-scan-shift check-scan-shift-fails check-power check-power-fails check-missing-inputs
 .PHONY: power-standby power-full ir-sparse ir-sparse-figure ir-sparse-figure-fails
+.PHONY: check-spares check-spares-fails spares-table
+.PHONY: check-clock-power check-clock-power-fails check-clock-arrival check-clock-arrival-fails
+.PHONY: check-clock-spans check-clock-spans-fails
 
-checks: check-xcheck check-xcheck-netlist check-gating check-carrier-path check-scan-shift check-power
+checks: check-xcheck check-xcheck-netlist check-gating check-carrier-path check-scan-shift check-power \
+  check-clock-power check-clock-arrival check-clock-spans check-spares
 checks-fails: check-xcheck-fails check-xcheck-netlist-fails check-gating-fails check-carrier-path-fails \
-  check-scan-shift-fails check-power-fails check-missing-inputs ir-sparse-figure-fails
+  check-scan-shift-fails check-power-fails check-missing-inputs ir-sparse-figure-fails \
+  check-clock-power-fails check-clock-arrival-fails check-clock-spans-fails check-spares-fails
 
 # Stops a recipe when one of its inputs is missing: $(1) files, $(2) what they are
 need = @for file in $(1); do [ -f "$$file" ] || { echo "checks: missing $$file ($(2))"; exit 2; }; done
@@ -93,6 +98,27 @@ check-scan-shift-fails:
 	$(EXPECT_MISS) scan_chains_ok checks/scan_shift --netlist $(CHECKS_BUILD)/scan_bad/cut.v \
 	  --chains $(SCAN_CHAINS) --build $(CHECKS_BUILD)/scan_bad/cut
 
+# Spare islands in the routed DEF: their share of the standard-cell area, the farthest register from an island,
+# each island's mix and ties, open outputs, and no spare flop on a chain. The bad DEF lacks its most isolated
+# island, so that registers lie far from the rest. spares-table writes the islands' table for the integration
+# notes.
+ROUTED_DEF ?= build/flow/final.def
+SPARES = $(PYTHON) checks/spares.py --chains $(SCAN_CHAINS)
+
+check-spares:
+	$(call need,$(ROUTED_DEF) $(SCAN_CHAINS),the routed DEF and its chain file)
+	$(SPARES) --def $(ROUTED_DEF)
+
+check-spares-fails:
+	$(call need,$(ROUTED_DEF) $(SCAN_CHAINS),the routed DEF and its chain file)
+	mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) checks/bad_inputs.py drop-island $(ROUTED_DEF) $(CHECKS_BUILD)/island_dropped.def
+	$(EXPECT_MISS) spare_register_distance_um $(SPARES) --def $(CHECKS_BUILD)/island_dropped.def
+
+spares-table:
+	$(call need,$(ROUTED_DEF) $(SCAN_CHAINS),the routed DEF and its chain file)
+	$(SPARES) --def $(ROUTED_DEF) --write-table doc/spares_table.rst
+
 # Standby and full-load power from the sign-off's power analysis of the routed layout, each over its window of
 # the standby run (signoff/xpdr_window_standby.toml and _full.toml). The two runs can go side by side (make -j 2).
 # SIGNOFF_CONFIG, SIGNOFF_LAYOUT and SIDE_PREFIX choose the configuration, its routed DEF and the report folders.
@@ -158,3 +184,41 @@ ir-sparse-figure-fails: $(IR_SPARSE_REPORT)
 	mkdir -p $(CHECKS_BUILD)
 	$(PYTHON) checks/bad_inputs.py failed-ir $(IR_SPARSE_REPORT) $(CHECKS_BUILD)/ir_failed.json
 	$(EXPECT_MISS) ir_drop_pct_$(IR_FEED) $(PYTHON) checks/ir_figure.py $(CHECKS_BUILD)/ir_failed.json $(IR_FEED)
+
+# Clock network goals: the clock buffers' power on the power breakdown of the sign-off in build/signoff/xpdr
+# (make power-breakdown), the mean register arrival of each clock at the slow corner in the flow's clock report
+# of the routed database, and the spans of the inferred gates' groups in the routed DEF
+CLOCK_BREAKDOWN ?= $(or $(POWER_BUILD),build/power)/breakdown.txt
+CLOCK_REPORT ?= build/flow/final_clocks.rpt
+CLOCK_DEF ?= build/flow/final.def
+
+check-clock-power: power-breakdown
+	$(call need,$(CLOCK_BREAKDOWN),the power breakdown)
+	$(PYTHON) checks/clock_power.py $(CLOCK_BREAKDOWN)
+
+check-clock-power-fails: power-breakdown
+	$(call need,$(CLOCK_BREAKDOWN),the power breakdown)
+	mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) checks/bad_inputs.py clock-power-over $(CLOCK_BREAKDOWN) $(CHECKS_BUILD)/clock_power_over.txt
+	$(EXPECT_MISS) clock_buffer_mw $(PYTHON) checks/clock_power.py $(CHECKS_BUILD)/clock_power_over.txt
+
+check-clock-arrival:
+	$(call need,$(CLOCK_REPORT),the flow's clock report of the routed database)
+	$(PYTHON) checks/clock_arrival.py $(CLOCK_REPORT)
+
+check-clock-arrival-fails:
+	$(call need,$(CLOCK_REPORT),the flow's clock report of the routed database)
+	mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) checks/bad_inputs.py raise-arrival $(CLOCK_REPORT) $(CHECKS_BUILD)/clocks_raised.rpt
+	$(EXPECT_MISS) clock_arrival_slow_core_clk_ns $(PYTHON) checks/clock_arrival.py $(CHECKS_BUILD)/clocks_raised.rpt
+
+check-clock-spans:
+	$(call need,$(CLOCK_DEF),the routed DEF)
+	$(PYTHON) checks/clock_spans.py --def $(CLOCK_DEF)
+
+# The bad DEF moves one register of the group with the tightest limit 50 um past that limit
+check-clock-spans-fails:
+	$(call need,$(CLOCK_DEF),the routed DEF)
+	mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) checks/bad_inputs.py spread-group $(CLOCK_DEF) $(CHECKS_BUILD)/group_spread.def
+	$(EXPECT_MISS) clock_gate_span_violations $(PYTHON) checks/clock_spans.py --def $(CHECKS_BUILD)/group_spread.def

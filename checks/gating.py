@@ -2,7 +2,8 @@
 """Share of flip-flops behind a clock gate in a flat netlist (target: at least 90%), and those behind the root gate.
 
 A flop counts as gated when its clock pin reaches a clock port only through buffers, inverters and at least one
-integrated clock-gate cell. A clock that passes any other logic is reported and counts as not gated.
+integrated clock-gate cell. A clock that passes any other logic is reported and counts as not gated, as do the
+spare flops, whose clock pins are tied.
 """
 import argparse
 import collections
@@ -108,6 +109,7 @@ def main():
 
     # Flops and where their clocks come from
     flops = 0
+    spare_flops = 0
     gated = 0
     behind_root = 0
     by_origin = collections.Counter()
@@ -127,6 +129,13 @@ def main():
             origin, gates = "unconnected clock pin", []
         else:
             origin, gates = trace(clock_bits[0])
+        # Spare flops have their clock pins tied, and count as flops without a gate
+        if instance.startswith("spare_"):
+            spare_flops += 1
+            origin = "spare flops, " + re.sub(r" \(.*\)$", "", origin)
+            by_origin["other: " + origin] += 1
+            ungated_groups[(origin, "spare_*")] += 1
+            continue
         # The gating cell of the specification; any other gate type is reported but not counted
         named_gates = [gate for gate in gates if gate_instances.get(gate) in GATE_CELLS]
         by_origin[origin if origin in clock_ports else "other: " + origin] += 1
@@ -150,8 +159,9 @@ def main():
     print(f"FIGURE gated_flop_pct {share:.2f}")
     print(f"FIGURE root_gated_flops {behind_root}")
     print(f"FIGURE flops {flops}")
+    print(f"FIGURE spare_flops {spare_flops}")
     print(f"gating: {gated} of {flops} flops behind a clock gate, {behind_root} behind {args.root_gate}, "
-          f"{len(gate_instances)} clock gates")
+          f"{len(gate_instances)} clock gates, {spare_flops} spare flops counted as not gated")
     for origin, count in by_origin.most_common():
         print(f"gating: clock from {origin}: {count} flops")
     if ungated_groups:

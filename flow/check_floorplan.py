@@ -346,11 +346,18 @@ def check_chains(design, chain_file):
         if lengths:
             check(f"chains on {clock} balanced", max(lengths) - min(lengths) <= 1, str(lengths))
 
-    scan_flops = [n for n, (m, *_r) in design["components"].items() if m.startswith("sg13g2_sdf")]
+    # Spare flops take no clock and stay off the chains, so that a metal-only ECO can use them
+    scan_flops = [n for n, (m, *_r) in design["components"].items()
+                  if m.startswith("sg13g2_sdf") and not n.startswith("spare_")]
+    spare_flops = [n for n, (m, *_r) in design["components"].items()
+                   if m.startswith("sg13g2_sdf") and n.startswith("spare_")]
+    chained = {f for flops, _c in traced.values() for f in flops}
     on_chains = sum(len(f) for f, _c in traced.values())
     plain_flops = [n for n, (m, *_r) in design["components"].items() if re.match(r"sg13g2_df", m)]
     check("every flop is a scan flop", not plain_flops, f"{len(plain_flops)} plain flops")
     check("every scan flop on a chain", on_chains == len(scan_flops), f"{on_chains} of {len(scan_flops)}")
+    check("no spare flop on a chain", not chained.intersection(spare_flops),
+          f"{len(spare_flops)} spare flops left off")
 
 
 def main():

@@ -19,6 +19,16 @@ proc check_constraints {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
   set text [utl::teeStringEnd]
+
+  # Spare flops have their clock pins tied, so they are the only unclocked registers allowed
+  set unclocked {Warning: There are (\d+) unclocked register/latch pins\.\n((?:  \S+\n?)*)}
+  if {[regexp $unclocked $text block count pins]} {
+    set spares [llength [lsearch -all -regexp $pins {^spare_[^/]+/CLK$}]]
+    if {$spares == $count && [llength $pins] == $count} {
+      set text [string map [list $block ""] $text]
+      puts "constraints: $spares spare flops without a clock"
+    }
+  }
   if {[regexp -nocase {warning} $text]} { error "constraints: check_setup found gaps:\n$text" }
   check_setup -verbose -no_input_delay -no_output_delay
   puts "constraints: every endpoint timed"

@@ -51,7 +51,14 @@ $(FLOW_BUILD)/4_scan.odb: flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_BUILD)/3_pdn.
 $(FLOW_BUILD)/5_gplace.odb: flow/global_place.tcl flow/routing_layers.tcl $(FLOW_BUILD)/4_scan.odb
 	$(call layout_run,global_place)
 
-$(FLOW_BUILD)/6_stitch.odb: flow/scan_stitch.tcl flow/scan_order.py $(FLOW_CHECKS) $(FLOW_BUILD)/5_gplace.odb
+# Spare cells for metal-only fixes, placed by the logic that they serve and kept off the scan chains
+.PHONY: spares
+spares: $(FLOW_BUILD)/5_spares.odb
+
+$(FLOW_BUILD)/5_spares.odb: flow/spares.tcl flow/routing_layers.tcl $(FLOW_BUILD)/5_gplace.odb
+	$(call layout_run,spares)
+
+$(FLOW_BUILD)/6_stitch.odb: flow/scan_stitch.tcl flow/scan_order.py $(FLOW_CHECKS) $(FLOW_BUILD)/5_spares.odb
 	$(call layout_run,scan_stitch)
 
 $(FLOW_BUILD)/7_dplace.odb: flow/detail_place.tcl $(FLOW_CHECKS) $(FLOW_BUILD)/6_stitch.odb
@@ -231,19 +238,24 @@ antenna-strict-fails:
 	$(PYTHON) flow/antenna_markers.py --write-bad $(ANTENNA_BUILD)/bad.lyrdb
 	checks/expect_miss antenna_strict_markers $(ANTENNA_COUNT) $(ANTENNA_BUILD)/bad.lyrdb
 
-# Power of the routed block by kind of cell and by unit, with the flops' clock-pin share, from the files of
-# the sign-off's power analysis of the workload window (build/signoff/xpdr after a sign-off run)
+# Power of the routed block by kind of cell, by part of the clock network (traced from the clock ports in the
+# database) and by unit, with the flops' clock-pin share, from the files of the sign-off's power analysis of
+# the workload window (build/signoff/xpdr after a sign-off run). The register-block gates are named by rtl/.
 POWER_SIGNOFF ?= build/signoff/xpdr
 POWER_BUILD ?= build/power
 POWER_RUN ?= latest
 .PHONY: power-breakdown
 power-breakdown:
 	mkdir -p $(POWER_BUILD)
+	rm -f $(POWER_BUILD)/breakdown.txt
 	POWER_DIR=$(POWER_SIGNOFF)/power POWER_LAYOUT=$(POWER_SIGNOFF)/layout/final.odb \
 	  POWER_SPEF=$(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef POWER_ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl \
 	  POWER_SPLIT=$(POWER_BUILD)/split.tsv openroad -no_splash -no_init -threads 1 -exit flow/power_split.tcl \
 	  > $(POWER_BUILD)/split.log 2>&1 || (tail -5 $(POWER_BUILD)/split.log; false)
-	$(PYTHON) flow/power_breakdown.py $(POWER_BUILD)/split.tsv --run $(POWER_RUN) | tee $(POWER_BUILD)/breakdown.txt
+	$(PYTHON) flow/power_breakdown.py $(POWER_BUILD)/split.tsv --run "$(POWER_RUN)" --rtl rtl > $(POWER_BUILD)/breakdown.new \
+	  || (cat $(POWER_BUILD)/breakdown.new; false)
+	mv $(POWER_BUILD)/breakdown.new $(POWER_BUILD)/breakdown.txt
+	cat $(POWER_BUILD)/breakdown.txt
 
 # Worst setup and hold path of each mode and corner, from the timing reports of a sign-off run, for the
 # records in runs/ (make worst-paths WORST_SIGNOFF=... WORST_RUN=N WORST_COMMIT=C > runs/N_worst_paths.txt)

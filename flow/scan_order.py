@@ -40,6 +40,9 @@ def main(flop_file, chain_file):
     with open(flop_file) as handle:
         for line in handle:
             name, x, y, clock, sync = line.rstrip("\n").split("\t")
+            # Spare flops take no clock and stay off the chains, so that a metal-only ECO can use them
+            if name.startswith("spare_"):
+                continue
             by_clock.setdefault(clock, []).append(
                 {"name": name, "x": float(x), "y": float(y), "sync": sync == "1"})
     unknown = sorted(set(by_clock) - set(CHAINS))

@@ -1,7 +1,7 @@
 # Scan stitching by location after global placement, and a buffer tree for the scan enable
 set stage_start [clock milliseconds]
 set_thread_count $::env(FLOW_THREADS)
-read_db $::env(FLOW_BUILD)/5_gplace.odb
+read_db $::env(FLOW_BUILD)/5_spares.odb
 set flow_read_db 1
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/routing_layers.tcl
@@ -38,6 +38,9 @@ proc clock_root {net} {
 
 proc is_scan_flop {inst} { return [regexp {^sg13g2_sdf} [[$inst getMaster] getName]] }
 
+# Spare flops take no clock and stay off the chains, so that a metal-only ECO can take one with its pins free
+proc is_spare {inst} { return [string match spare_* [$inst getName]] }
+
 # A synchronizer stage is a flop in a synchronizer instance, or one whose D comes straight from a flop on
 # another clock.
 proc is_synchronizer {inst clock} {
@@ -56,7 +59,7 @@ set flop_file $::env(FLOW_BUILD)/scan_flops.tsv
 set chain_file $::env(FLOW_BUILD)/scan_chains.txt
 set out [open $flop_file w]
 foreach inst [$block getInsts] {
-  if {![is_scan_flop $inst]} { continue }
+  if {![is_scan_flop $inst] || [is_spare $inst]} { continue }
   set clock [clock_root [[$inst findITerm CLK] getNet]]
   set box [$inst getBBox]
   puts $out [format "%s\t%.2f\t%.2f\t%s\t%d" [$inst getName] \
@@ -134,12 +137,17 @@ dict for {chain flops} $chains {
 }
 global_connect
 
-# Every scan input pin is now on a chain
+# Every scan flop but the spares is now on a chain
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst] && [[$inst findITerm SCD] getNet] eq "NULL"} {
-    error "scan: [$inst getName] is on no chain"
+  if {![is_scan_flop $inst]} { continue }
+  if {[is_spare $inst]} {
+    incr spare_flops
+    continue
   }
+  if {[[$inst findITerm SCD] getNet] eq "NULL"} { error "scan: [$inst getName] is on no chain" }
 }
+puts "scan: $spare_flops spare flops left off the chains"
 
 # Buffer tree for scan_en and the rest of the electrical repair
 read_constraints $::env(FLOW_SDC)
