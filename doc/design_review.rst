@@ -11,8 +11,12 @@ which worked cases through the plan and its draft RTL and ran the testbench, a l
 draft against 1.0 and a synthesis of the draft. F1 to F4 come from a review of release 1.1 that read the
 repository and ran nothing. G1 to G10 come from a review of the ECO plan of release 1.2 (:doc:`specification`,
 "Release 1.2: the level interrupt by ECO"), which worked the requests of the new interrupt through the RTL
-patch and the interface page, and the ECO's first trials through its scripts, netlists and layouts. The table keeps each finding with its fix and the test or
-run that covers it. Whether a test passes today is in
+patch and the interface page, and the ECO's first trials through its scripts, netlists and layouts. H1 to H4
+come from a review of release 1.2 and of the plan of release 1.3 (folding the ECO into the sources, a
+planned clock network, spare cells), which read the records and ran nothing. I1 to I7 come from a review of
+the clock network's plan (:doc:`specification`, Clocks) against its budgets and between its parts, which
+read the plan, the library, the scripts and the trial layouts 13f and spares_dev (runs/37_clock_trials.rst)
+and ran no flow. The table keeps each finding with its fix and the test or run that covers it. Whether a test passes today is in
 :doc:`verification` and the README.
 
 .. list-table::
@@ -389,3 +393,83 @@ run that covers it. Whether a test passes today is in
      - With G1's fix the repair adds few cells; the goal is 412 cells: the cones' 176, a tap for each of the
        192 reused nets at most, and a quarter of the cones' cells for repair buffers.
      - the sign-off's goals item ``cells_added``
+   * - H1
+     - "At most one buffer behind a gate" breaks the library's limits: one buffer level reaches 64 sinks,
+       but the carrier page gate has 207 flops and the unit gates feed 115 to 557 inferred gates, and a
+       ``buf_2`` with 8 clock pins meets the 0.15 ns slew over about 120 um of group span only.
+     - serious
+     - The one-buffer rule holds for inferred gates only, with the leaf sized for the group's span; the unit
+       and page gates keep subtrees of two or three levels; ``make check-clock-spans`` reports the spans.
+     - ``make check-clock-spans`` and ``-fails``; the sign-off's clock slew
+   * - H2
+     - Spare flops fail whichever way they are joined: tied clock pins leave the stitch no chain clock, and
+       clocked spares add 0.5 to 1.1 mW of ungated full-rate sinks against the power goal.
+     - serious
+     - Spare flops take no clock and stay off the chains; the stitch and the chain check leave ``spare_*``
+       out; the gated-flop share counts them as ungated.
+     - ``make check-spares``, the scan shift check and ``check-gating`` of the release run
+   * - H3
+     - Folding the ECO drops the level interrupt's only top-level test: ``design.json`` listed nine runs,
+       and the fault for G3 patched ``eco/rtl.patch``, which leaves main.
+     - serious
+     - ``design.json`` lists ``tc_level``; every fault of releases 1.1 and 1.2 that still applies is written
+       against ``rtl/``.
+     - the release run's planted faults, ``level_event_on_push`` among them
+   * - H4
+     - The spares could not carry a metal-only change of release 1.2's size (16 flops, 160 logic cells),
+       and the kept ECO stage places new cells, which a ``[frozen]`` table keeping the base layers rejects.
+     - serious
+     - Spares are sized for fixes of tens of cells and denser around the control logic, each island with a
+       ``buf_2`` that can serve as a clock tap; the next ECO maps its change onto them with no new cell.
+     - ``make check-spares`` (area share and reach); the next ECO's ``[frozen]`` figures
+   * - I1
+     - Sizing every buffer for speed (``buf_2`` to 12 fF, ``buf_8`` above 30 fF, with 0.25 fF per um of
+       span) put ``buf_8`` and ``buf_16`` on every level: trial 13f drew 11.14 mW of clock buffers, 7.12 mW
+       of it in the unit branches, where each full-rate ``buf_16`` costs about 20 uW of internal power alone.
+     - serious
+     - The leaves are the smallest cell that keeps its edge near 0.15 ns at the slow corner (``buf_2`` to
+       45 fF, ``buf_4`` to 90, ``buf_8`` to 180), and below the unit gates the levels are inverters, a
+       third of a buffer's internal energy; the plan gives a power budget for each part of the network.
+     - ``make check-clock-power`` and the power breakdown of the release run; trials 13h, 13n and 14i
+   * - I2
+     - The 1.8 ns mean had no margin (trial 13f 1.799 ns) and was met only through I1's oversizing;
+       resizing for I1 alone lifted it to 1.89 ns (trial 13h).
+     - serious
+     - The unit gates more than 700 um from the root gate stand halfway along their trunk wire with their
+       top cells, in place of a tap buffer, and the inverter levels of I1 take about half the delay of a
+       buffer level (trial 14i: 1.736 ns and 6.92 mW on the same layout).
+     - ``make check-clock-arrival`` and ``check-clock-power`` on the same routed layout
+   * - I3
+     - The pin subtree's balance chain also delays the reset synchronizer and the standby controller, and
+       the unit gates are moved up to 960 um from their enable logic, whose ``nand2_1`` then drove a 188 fF
+       net in 1.37 ns.
+     - minor
+     - None in this release: the recovery paths from the synchronizer and the gates' enables pass the
+       sign-off after repair. Listed as open.
+     - the sign-off's slack, items recovery and gating
+   * - I4
+     - The spread between gated and ungated registers (1.2 ns at the slow corner in trial 13f) more than
+       doubles the hold cells (1,464 against 646 at release 1.2), and the Power section still said that the
+       tree balanced against the ungated flops.
+     - minor
+     - The register block's subtrees are delayed to 0.45 ns before the mean, the plan budgets the hold
+       cells, and the Power section says that the network does not balance gated against ungated flops.
+     - the hold cells in the power breakdown and the spread in the clock report of the release run
+   * - I5
+     - An SRAM's clock pin shared a leaf with other units' registers, so the port rule delayed SNAP0's clock
+       by 7 ``buf_2`` past its read registers, and the read path's slack fell to +0.117 ns.
+     - minor
+     - Each SRAM gets a leaf of its own, and the port rule never delays a leaf that drives an SRAM.
+     - the sign-off's slack on the SRAM read paths
+   * - I6
+     - With leaves sized for their span, the span rule no longer bound, and the check's bad input (one
+       register moved 300 um) stayed under the ``buf_8`` limit of 640 um, so the check was not seen to fail.
+     - minor
+     - The bad input moves a register of the group with the tightest limit 50 um past that limit.
+     - ``make check-clock-spans-fails``
+   * - I7
+     - The plan and the tree stage's comment said that the mean arrivals count the middle of ``axi_clk``'s
+       source window; the stage's arrivals carry no source latency.
+     - minor
+     - Both say that the means leave the window out, which the constraints carry as uncertainty.
+     - the Clocks section and ``flow/cts.tcl``

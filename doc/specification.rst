@@ -134,19 +134,147 @@ file, sit on ``core_gclk``, the F_HI gate and the core bridge's two gates on ``c
 ``axi_clk``. Some of these drive large groups (the carrier page 207 flops), with a tree of their own. The
 unit gates and the register block's gates also open while their reset is held, so every flop sees clock
 edges in reset. Every clock gate is an ``sg13g2_slgcp_1`` whose test input is driven by
-``test_mode``. The core and AXI trees are balanced to the same insertion delay, because every register
-access crosses between them: a chain of buffers by the ``axi_clk`` pin makes up the difference of the mean
-register arrivals. The tree builder treats the AXI slave's read and write gates as sinks of the tree's root,
-so they hang on the chain's last net beside the tree's first buffers; they get a ``buf_1`` of their own from
-the chain's second-last net, which keeps that net within the fanout limit of 8 and gives them the same
-number of stages from the pin as the rest.
+``test_mode``.
 
-The trees are built from ``sg13g2_buf_2`` at the leaves and ``sg13g2_buf_4`` and ``sg13g2_buf_8`` above them.
-A leaf drives at most 8 pins (the library's fanout limit) within 60 um, which a ``buf_2`` does with edges of
-about 0.1 ns, so the stronger cells are only needed on the long trunk wires. The skew limit is 0.25 ns.
-Release 1.0 used ``buf_16`` and ``inv_16`` stages as well and a limit of 0.15 ns, for which the tree builder
-added buffers at the full clock rate only to balance branches, and its clock network drew 17.0 mW of the
-block's 61.05 mW.
+Clock network
+^^^^^^^^^^^^^
+
+The clock network is built by our own script (``flow/clock_tree.tcl``, sourced by the tree stage) from the
+gates that it finds on the clock nets, and no clock net is left to a general tree builder. Release 1.2's tree
+builder balanced every gated branch against the deepest one: 4,707 buffers drew 10.06 mW, the SRAM clock
+passed 12 cells and the mean register arrival at the slow corner was 2.29 ns on ``core_clk`` and 2.43 ns on
+``axi_clk`` (run 35). Most of that power was in the unit-gate branches at the full clock rate (5.51 mW,
+2.97 mW of it behind ``u_range_gate``), and the depth came from gates placed far from their registers and
+from branches padded to a common arrival.
+
+The network has four parts, built bottom-up so that each level sees the finished level below it.
+
+.. list-table:: Parts of the clock network
+   :header-rows: 1
+
+   * - part
+     - driver
+     - built as
+   * - leaves of inferred gates
+     - each ``clockgate$_N``, 8 registers at most
+     - one leaf buffer at the group's centre, sized for its pins and wire; the gate stands beside it
+   * - unit and register-block subtrees
+     - unit gates, page gates and the other gates of the register block
+     - levels of at most 8 loads, each cell at its group's centre; a leaf drives gates or registers, never
+       both, and each SRAM has a leaf of its own; below a unit gate the levels are inverters, an even number
+       of them, with a buffer level on top where the count is odd; the gate drives the top two cells of its
+       subtree from beside them
+   * - trunk
+     - ``u_root_gate``, within 50 um of the ``core_clk`` pin
+     - one ``buf_16`` beside the root gate; the unit gates more than 700 um away (ranging, modulator,
+       telecommand) stand with their top buffers halfway along their trunk wire, the receive gate gets a
+       ``buf_4`` tap beside it, and two subtrees take the rest of ``core_gclk`` (page gates, register file,
+       FIFO, snapshot, TCFIFO, SNAP0, SNAP1, 30 inferred gates)
+   * - pin nets
+     - ``core_clk`` and ``axi_clk`` ports
+     - ``core_clk`` drives the root gate and one buffer by the pin for its own subtree; ``axi_clk`` drives a
+       chain of ``buf_2`` by the pin and then one buffer for its subtree
+
+Each cell is the smallest whose load keeps its edge near 0.15 ns at the slow corner: ``buf_2`` up to 45 fF,
+``buf_4`` up to 90 fF, ``buf_8`` up to 180 fF and ``buf_16`` above, and the inverters of the same drive at
+the same loads. The levels above the leaves take the next size for speed (``buf_2`` up to 12 fF, ``buf_4`` up
+to 30 fF, ``buf_8`` up to 70 fF). Below the unit gates, whose branches run at the full rate, the levels are
+inverters, an even number of them so that every sink sees the clock upright. An inverter has a third of the internal
+energy of the buffer of the same drive and about half its delay, and its larger input (22 fF for ``inv_8``
+against 9 fF for ``buf_8``) only loads the level above. A subtree of three levels (ranging, receive,
+telecommand) keeps a buffer at the top, and the modulator's two levels are both inverters. The load is the pins plus 0.25 fF
+per um of the group's span, which is above the 0.15 fF per um that the extracted leaf nets show and so covers
+the Steiner length of 8 pins. The fanout limit of 8 sets the depth of each subtree, one level for every factor
+of 8 in its loads. The nets that reach no register clock pin are routed on Metal4 and Metal5, whose resistance
+is a quarter of Metal2's, because at Metal2's 2.5 ohm per um the trunk's 1.8 mm to the ranging unit alone
+cost 0.46 ns.
+
+.. list-table:: Stages from the clock pin, slow corner
+   :header-rows: 1
+
+   * - sinks
+     - path
+     - cells
+   * - ranging registers behind inferred gates (3,600 of 7,678)
+     - root gate, trunk ``buf_16``, ``u_range_gate`` halfway, top buffer and 2 inverter levels, inferred
+       gate, leaf
+     - 9
+   * - receive and telecommand registers behind inferred gates
+     - root gate, trunk, tap (receive only), unit gate, 2 or 3 subtree levels, inferred gate, leaf
+     - 8 or 9
+   * - ungated registers of a unit
+     - root gate, trunk, tap (receive only), unit gate, 3 subtree levels
+     - 6 or 7
+   * - register file, FIFO, snapshot, SRAMs
+     - root gate, trunk, a ``buf_2`` chain, 2 levels, page gate and 2 or 3 levels, or the leaf
+     - 5 to 14
+   * - standby control, reset synchronizer, core bridge, decoder output register
+     - pin buffer, 2 levels, for the bridge and F_HI a ``buf_2`` chain, gate and subtree
+     - 3 to 10
+
+A buffer stage costs 0.15 to 0.25 ns at the slow corner, an inverter stage 0.1 to 0.15 ns and a gate about
+0.2 to 0.3 ns, so the ranging registers arrive at about 1.9 ns, and the mean of ``core_clk`` comes to about
+1.75 ns. The ungated registers
+of each unit arrive about 0.4 ns before the gated ones. That spread is not balanced away: balance would add
+full-rate buffers and depth to most registers. Setup tolerates it, because the gated and ungated branches of
+a unit meet on paths of a full period, and hold at the fast corner is repaired with delay cells (about 1,500
+hold cells in place of release 1.2's 650, about 0.2 mW). Balance is spent only where a path needs it:
+
+* Registers on port paths must be within 300 ps of their clock's mean arrival at the sign-off, at every
+  corner. Each one more than 0.25 ns before the mean at the slow corner gets its leaf delayed by a chain of
+  ``buf_2`` (about 0.1 ns each), which scales with the tree from corner to corner.
+* The register block's own sinks exchange data among themselves, with the ports and with ``axi_clk``. They
+  hang on the gates of the ``core_clk`` pin's subtree (core bridge, F_HI) and on the trunk's two subtrees
+  beside the unit gates (register file, FIFO, snapshot, SRAMs). Each of these is delayed by a ``buf_2`` chain
+  to 0.6 ns before the mean of ``core_clk``. There the bridge's capture from ``axi_clk`` keeps its setup
+  margin, and its paths from the snapshot and register file need no hold cells that would sit on the long
+  AXI paths. The reset synchronizer and the standby controller stay early, on the pin's own leaves, since
+  they launch the unit gates' enables and the reset recovery paths.
+* Every ``axi_clk`` register is on a crossing, so the ungated ``axi_clk`` registers are delayed to within
+  0.25 ns of the gated ones (an early launch there drew hold cells onto the crossing paths).
+* The chain by the ``axi_clk`` pin makes up the difference of the two clocks' mean arrivals at the slow
+  corner, aiming 0.2 ns short, because on the routed layout ``axi_clk`` came out up to 0.1 ns later against
+  ``core_clk`` than the estimate, and both means must stay within 1.8 ns.
+  The means leave out ``axi_clk``'s 0 to 0.5 ns source window, which the constraints carry as uncertainty.
+
+An inferred gate drives its group through one leaf buffer. Where the group spans more than about 120 um a
+``buf_2`` would miss the 0.15 ns clock slew, so the leaf is sized up instead of split, which would add a level
+for every register behind it. The group spans of the routed layout are reported by ``make check-clock-spans``
+against the span that each leaf cell drives within the slew: 120 um for ``buf_2``, 290 um for ``buf_4``,
+640 um for ``buf_8`` and 1,340 um for ``buf_16``, from the typical-corner load of 70 fF that brings a
+``buf_2`` to 0.15 ns, scaled by drive, less the 8 clock pins and at 0.2 fF per um of wire over twice the span.
+
+The power of the network follows from what switches at the full clock rate, about 0.2 uW for each fF at
+1.2 V and 140 MHz, plus the library's internal energy of each buffer (2.8, 5.2, 10.2 and 20.2 uW at the full
+rate for ``buf_2``, ``buf_4``, ``buf_8`` and ``buf_16``). Behind inferred gates everything switches at about a
+tenth of that rate.
+
+.. list-table:: Clock power budget by part, workload window
+   :header-rows: 1
+
+   * - part
+     - what switches
+     - budget
+   * - trunk
+     - about 35 buffers and their wires, the unit gates' and page gates' clock pins
+     - 1.0 mW
+   * - unit and register-block branches
+     - 782 inferred gates' and 886 ungated registers' clock pins (6.5 pF), about 10 pF of wire, about 370
+       buffers
+     - 4.5 mW
+   * - trees behind inferred gates
+     - 814 leaves and their 6,259 registers' pins and wires, at a tenth of the rate
+     - 1.8 mW
+   * - balance chains
+     - about 100 ``buf_2``
+     - 0.3 mW
+
+The budget comes to 7.6 mW with buffers on every level. The inverter levels below the unit gates take about
+0.8 mW of internal power out of the unit branches, which brings the network under the 7.0 mW goal. The mean
+arrival and the clock power pull against each other: sizing every buffer for speed (``buf_2`` only up to
+12 fF, ``buf_8`` above 30 fF) met 1.80 ns but drew 11.1 mW, sizing every buffer for the slew alone drew 7.0 mW
+but gave 1.89 ns, and moving each inferred gate beside the buffer that drives it saved 0.4 mW of full-rate
+wire but cost 0.04 ns of mean arrival. The release notes give the measured figures of each choice.
 
 Resets
 ------
@@ -327,9 +455,9 @@ draws 49.27 mW (runs 23 and 24): flops 24.88 mW, clock buffers 10.05 mW, clock g
 buffers 2.47 mW.
 
 The one-cycle carrier frequency accumulator, the 8-clock carrier loop, the unit gates and the root gate
-keep their structure, and every flop stays on a scan chain. A gated group adds the gate's delay to its
-clock path, which the tree balances against the ungated flops, so hold at the fast corner is repaired as
-before. ``test_mode`` opens every new gate for scan shift. The page gates of the register file sit behind
+keep their structure, and every functional flop stays on a scan chain. A gated group adds the gate's delay to its
+clock path, which the network does not balance against the ungated flops (see Clocks), so hold at the fast
+corner is repaired with delay cells. ``test_mode`` opens every new gate for scan shift. The page gates of the register file sit behind
 the root gate, so standby stops them with the rest of the core clock; the gates on ``core_clk`` and
 ``axi_clk`` stay closed in standby, because no request or window read is accepted then.
 

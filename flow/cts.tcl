@@ -1,4 +1,4 @@
-# Clock trees of core_clk and axi_clk at one insertion delay, then setup and hold repair at both corners
+# Clock network of core_clk and axi_clk, then setup and hold repair at both corners
 set stage_start [clock milliseconds]
 set_thread_count $::env(FLOW_THREADS)
 read_db $::env(FLOW_BUILD)/8_place_repair.odb
@@ -16,12 +16,11 @@ read_constraints $::env(FLOW_SDC)
 source $::env(FLOW_DIR)/parasitics.tcl
 estimate_parasitics -placement
 
-# Trees. The library's fanout limit of 8 binds clock nets too, so a leaf cluster holds 8 sinks at most. A leaf
-# drives 8 pins within 60 um, which a buf_2 does, and the trunk needs no cell above buf_8. A skew limit of
-# 0.15 ns took about a sixth of the clock buffers' power to balance branches that no path needs balanced.
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.25 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_2
-report_cts -out_file $::env(FLOW_BUILD)/cts.rpt
+# The planned network, then its cells legalized
+source $::env(FLOW_DIR)/clock_tree.tcl
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 # Port budgets count from the mean register arrival, which exists only now
 set clock_tree_built 1
@@ -29,10 +28,87 @@ read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_trees 9_cts_tree {core_clk axi_clk}
 
+# Balance where paths need it. The register block's own sinks, the gates on the core_clk pin's subtree (core
+# bridge, F_HI) and the trunk's subtrees beside the unit gates (register file, FIFO, snapshot, SRAMs),
+# exchange data among themselves, with the ports and with axi_clk. Each of these is delayed to 0.6 ns before
+# the mean arrival of core_clk, where the bridge's capture from axi_clk keeps its setup margin and its paths
+# from the register file need no hold cells. The reset synchronizer and the standby controller stay early,
+# because they launch the unit gates' enables and the reset recovery paths.
+set arrivals [dict get [clock_arrivals core_clk slow] registers]
+set block_target [expr {[clock_mean core_clk slow] - 0.6}]
+set block_tops {}
+set pin_buffers {}
+foreach iterm [clock_loads [$block findNet core_clk]] {
+  if {[string match clkbuf_plan_* [[$iterm getInst] getName]]} { lappend pin_buffers [$iterm getInst] }
+}
+while {[llength $pin_buffers] > 0} {
+  set buffer [lindex $pin_buffers 0]
+  set pin_buffers [lrange $pin_buffers 1 end]
+  foreach iterm [clock_loads [[clock_output $buffer] getNet]] {
+    set load [$iterm getInst]
+    if {[string match clkbuf_plan_* [$load getName]]} {
+      lappend pin_buffers $load
+    } elseif {[[$load getMaster] getName] eq $gate_cell} {
+      lappend block_tops $buffer
+      break
+    }
+  }
+}
+foreach iterm [clock_loads [[clock_output $trunk_top] getNet]] {
+  if {[lsearch -exact $taps [[$iterm getInst] getName]] < 0} { lappend block_tops [$iterm getInst] }
+}
+foreach top $block_tops {
+  set sinks [clock_sinks_below $top]
+  set padded 0
+  set head $top
+  while {[clock_mean_of $arrivals $sinks] < $block_target - 0.05 && $padded < 16} {
+    set head [clock_pad $head]
+    incr padded
+    estimate_parasitics -placement
+    set arrivals [dict get [clock_arrivals core_clk slow] registers]
+  }
+  puts [format "cts: %d buf_2 ahead of %s (%d sinks), %.3f ns to the target" $padded [$top getName] \
+    [llength $sinks] [expr {$block_target - [clock_mean_of $arrivals $sinks]}]]
+}
+
+# Every axi_clk register sits on a crossing, so that clock's ungated registers are delayed to within 0.25 ns
+# of its gated ones, which an early launch would otherwise answer with hold cells on the crossing paths
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals [dict get [clock_arrivals axi_clk slow] registers]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set shortfalls {}
+  dict for {pin time} $arrivals {
+    if {$latest - 0.15 - $time >= 0.1} { dict set shortfalls $pin [expr {$latest - 0.15 - $time}] }
+  }
+  if {[dict size $shortfalls] == 0} { break }
+  puts "cts: axi_clk round [expr {$round + 1}], [clock_pad_leaves $shortfalls]"
+}
+
+# Registers on port paths, each within 0.25 ns of its clock's mean as it stood before this step, inside the
+# sign-off's 0.3 ns
+set port_pins [clock_port_registers]
+set means [dict create core_clk [clock_mean core_clk slow] axi_clk [clock_mean axi_clk slow]]
+for {set round 0} {$round < 6} {incr round} {
+  set shortfalls {}
+  foreach clock {core_clk axi_clk} {
+    set arrivals [dict get [clock_arrivals $clock slow] registers]
+    foreach pin $port_pins {
+      if {![dict exists $arrivals $pin]} { continue }
+      set short [expr {[dict get $means $clock] - 0.25 - [dict get $arrivals $pin]}]
+      if {$short > 0.0} { dict set shortfalls $pin $short }
+    }
+  }
+  if {[dict size $shortfalls] == 0} { break }
+  puts "cts: port registers round [expr {$round + 1}], [clock_pad_leaves $shortfalls]"
+}
+
 # Every register access crosses between the clocks, so axi_clk gets the insertion delay of core_clk. A chain
-# of buffers by the axi_clk pin makes up the difference of the mean register arrivals at the slow corner; that
-# mean counts the middle of axi_clk's 0 to 0.5 ns source window. Buffers, not delay cells, so that the chain
-# scales from corner to corner as the core_clk tree does.
+# of buffers by the axi_clk pin makes up the difference of the mean register arrivals at the slow corner. The
+# means leave out axi_clk's 0 to 0.5 ns source window, which the constraints carry as uncertainty. Buffers,
+# not delay cells, so that the chain scales from corner to corner as the core_clk tree does. The chain aims
+# 0.2 ns short of core_clk, because on the routed and extracted layout axi_clk came out up to 0.1 ns later
+# against core_clk than this estimate, and both means must stay within 1.8 ns.
+set axi_margin 0.2
 proc mean_insertion {clock corner} {
   set times [dict values [dict get [clock_arrivals $clock $corner] registers]]
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -40,7 +116,7 @@ proc mean_insertion {clock corner} {
 set axi_pin [[$block findBTerm axi_clk] getBBox]
 set delay_x [expr {([$axi_pin xMin] + [$axi_pin xMax]) / 2.0 / $dbu}]
 set delay_y [expr {[[$block getCoreArea] yMax] / double($dbu) - 10.0}]
-set gap [expr {[mean_insertion core_clk slow] - [mean_insertion axi_clk slow]}]
+set gap [expr {[mean_insertion core_clk slow] - $axi_margin - [mean_insertion axi_clk slow]}]
 set delay_cells {}
 set cell sg13g2_buf_2
 while {[llength $delay_cells] < 16} {
@@ -48,7 +124,7 @@ while {[llength $delay_cells] < 16} {
   set inst [insert_buffer -buffer_cell $cell -net [$root getName] -location [list $delay_x $delay_y] \
     -buffer_name axi_clk_delay -net_name axi_clk_delayed]
   estimate_parasitics -placement
-  set new_gap [expr {[mean_insertion core_clk slow] - [mean_insertion axi_clk slow]}]
+  set new_gap [expr {[mean_insertion core_clk slow] - $axi_margin - [mean_insertion axi_clk slow]}]
   if {abs($new_gap) >= abs($gap)} {
     remove_buffers [list [get_full_name $inst]]
     estimate_parasitics -placement

@@ -68,7 +68,7 @@ $(FLOW_BUILD)/7_dplace.odb: flow/detail_place.tcl $(FLOW_CHECKS) $(FLOW_BUILD)/6
 $(FLOW_BUILD)/8_place_repair.odb: flow/place_repair.tcl $(FLOW_CHECKS) $(FLOW_BUILD)/7_dplace.odb
 	$(call layout_run,place_repair)
 
-$(FLOW_BUILD)/9_cts.odb: flow/cts.tcl $(FLOW_CHECKS) $(FLOW_BUILD)/8_place_repair.odb
+$(FLOW_BUILD)/9_cts.odb: flow/cts.tcl flow/clock_tree.tcl $(FLOW_CHECKS) $(FLOW_BUILD)/8_place_repair.odb
 	$(call layout_run,cts)
 
 $(FLOW_BUILD)/10_groute.odb: flow/global_route.tcl $(FLOW_CHECKS) $(FLOW_BUILD)/9_cts.odb

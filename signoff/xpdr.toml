@@ -17,10 +17,10 @@ window = "workload"
 decks = "main"
 layout = "build/flow"
 
-# Release 1.1 cuts the workload window's power at the typical corner by 15% from release 1.0's 61.05 mW
+# Release 1.3 cuts the workload window's power at the typical corner to 47.0 mW from release 1.2's 49.30 mW
 [[goal]]
 figure = "power_mw"
-max = 52.0
+max = 47.0
 
 [files]
 synth = "build/synth/xpdr.v"
