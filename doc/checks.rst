@@ -9,10 +9,12 @@ runs them all.
 
 The netlist checks read the routed netlist ``build/flow/final.v`` (``ROUTED_NETLIST``) and the chain file
 ``build/flow/scan_chains.txt`` (``SCAN_CHAINS``). There is no fallback to the placed or the synthesized
-netlist. For release 1.2 ``make signoff`` runs the same checks on the ECO's netlist and chain file in
-``build/eco``, with the patched copy's design (``CHECKS_DESIGN``) and the ECO's sign-off configuration for the
-power windows (``SIGNOFF_CONFIG``). A target whose input is missing stops with ``checks: missing FILE`` before its script starts, and the
-scripts stop in the same way when called by hand.
+netlist. The layout checks read the routed DEF ``build/flow/final.def``, the clock arrival check the flow's
+clock report of the routed database on extracted wires, and the clock power check the power breakdown of the
+sign-off's own power analysis (``make power-breakdown`` on ``build/signoff/xpdr``). An ECO runs the same checks
+on its own netlist, chain file and configuration (``CHECKS_DESIGN``, ``SIGNOFF_CONFIG``). A target whose input
+is missing stops with ``checks: missing FILE`` before its script starts, and the scripts stop in the same way
+when called by hand.
 
 Each check has a second target, ``check-NAME-fails``, that runs it on a deliberately broken input and succeeds
 only when the check measures its figure and then fails. ``make checks-fails`` runs them all, so every check
@@ -46,9 +48,32 @@ at the ports) is described in :doc:`verification`.
        most 8
      - a multicycle path on the NCO, a carrier loop with one more register
    * - ``check-scan-shift``
-     - chain order in the routed netlist against the chain file, and a shift through all 8 chains
+     - chain order in the routed netlist against the chain file, and a shift through all 8 chains; spare flops
+       are left out, and one found on a chain fails the check
      - ``scan_chains_ok``: 8, ``scan_shift_errors``: 0, ``scan_flops_unchained``: 0
      - chain 0 reversed in the chain file, chain 0 cut in the netlist
+   * - ``check-spares``
+     - spare islands in the routed DEF: their share of the standard-cell area, the farthest register from an
+       island, each island's mix, tied inputs, open outputs, no spare flop on a chain
+     - ``spare_area_pct``: at most 1.5, ``spare_register_distance_um``: at most 150,
+       ``spare_islands_incomplete``, ``spare_inputs_untied``, ``spare_outputs_driving``,
+       ``spare_flops_on_chains``: 0
+     - the most isolated island taken out of the DEF
+   * - ``check-clock-power``
+     - power of the clock network's buffers and inverters, every cell on a clock net traced from the clock
+       ports, on the workload window of the sign-off's power analysis
+     - ``clock_buffer_mw``: at most 7.0
+     - a breakdown with that row raised by 7 mW
+   * - ``check-clock-arrival``
+     - mean register arrival of each clock at the slow corner, from the flow's clock report of the routed
+       database on extracted wires
+     - ``clock_arrival_slow_core_clk_ns``, ``clock_arrival_slow_axi_clk_ns``: at most 1.8
+     - a report with the core_clk figure raised by 2 ns
+   * - ``check-clock-spans``
+     - span of each inferred gate's registers against what its leaf cell drives within the clock slew
+       (:doc:`specification`, Clocks)
+     - ``clock_gate_span_violations``: 0
+     - one register of the group with the tightest limit moved 50 um past it
    * - ``check-power``
      - standard-cell power in the standby and the full-load window of the standby run, from the sign-off's
        power analysis of the routed layout
@@ -68,16 +93,16 @@ at the ports) is described in :doc:`verification`.
        (:doc:`integration`)
      - ``views_port_mismatches``: 0 within 10 ps, ``views_pin_mismatches``: 0, ``views_top_metal_open``: 0
      - a pin left out of the LEF, TopMetal1 open, a slow model built on nominal capacitance
-   * - ``check-eco-scope``
-     - release 1.1's routed netlist against the ECO's: every start cell present with its cell, and every
+   * - ``check-eco-scope`` (with an ECO only)
+     - the start layout's routed netlist against the ECO's: every start cell present with its cell, and every
        start pin on its net but those that the patch rewires
      - ``eco_start_cells_missing``, ``eco_start_cells_resized``, ``eco_start_pins_moved``: 0
      - a start register's data pin moved onto a new net
-   * - ``eco-patch``
+   * - ``eco-patch`` (with an ECO only)
      - the changed and new registers, gates and macro pins that ``flow/eco_patch.py`` finds, against the list
        read off the RTL diff (``eco/changes.txt``)
      - ``eco_changes_unexpected``: 0
-     - the list without the level event's register
+     - the list without one changed register (release 1.2's used the level event's register)
 
 Reset check
 -----------
@@ -94,8 +119,9 @@ Clock gating
 
 ``checks/gating.py`` walks back from the clock pin of every flop. A flop counts as gated when the walk reaches
 ``core_clk`` or ``axi_clk`` through buffers and inverters and passes at least one ``sg13g2_slgcp_1`` or
-``sg13g2_lgcp_1``. A clock through any other logic counts as not gated and is listed. Cells are classified from
-the Liberty file, so the script reads any netlist of the kit.
+``sg13g2_lgcp_1``. A clock through any other logic counts as not gated and is listed. The spare flops, whose
+clock pins are tied, count as flops that are not gated (``spare_flops``), so the share is taken over every
+flop of the layout. Cells are classified from the Liberty file, so the script reads any netlist of the kit.
 
 Carrier path
 ------------

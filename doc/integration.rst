@@ -16,6 +16,20 @@ block to be timed again.
 Both clock inputs expect a driver no weaker than ``sg13g2_buf_4``. The root clock gate sits within 50 um of
 the ``core_clk`` pin, so the chip's standby gating happens right at the block's edge.
 
+The mean register arrival behind the pins is about 1.74 ns for ``core_clk`` and 1.6 ns for ``axi_clk`` at
+the slow corner, with the registers on port paths within 300 ps of their clock's mean at every corner. The
+views carry the latencies that the chip's clock tree has to allow for (Views below).
+
+Spare cells
+-----------
+
+Islands of spare cells are spread over the block for metal-only fixes of tens of cells. A later ECO finds them
+by query (``spare_*``) and connects them in the metal layers only; their places are fixed and no stage of the
+flow removes or moves them. Their flops have tied clock pins and are on no scan chain, so they add no clock
+load and no chain length. The table below is written by ``make spares-table`` from the routed DEF.
+
+.. include:: spares_table.rst
+
 Ports
 -----
 

@@ -123,6 +123,15 @@ readme-picture: $(FLOW_BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=doc/xpdr_layout.png PICTURE_WIDTH=640 \
 	  openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/readme_picture.log 2>&1
 
+# Picture of the routed layout for the README and release notes: the SRAMs framed, the clock trunk from the
+# root gate to the unit gates' top cells and the spare islands marked, all found by query on the database
+.PHONY: release-picture
+release-picture: $(FLOW_BUILD)/final.gds
+	export PICTURE_MARKS=$(FLOW_BUILD)/picture_marks.txt && $(call layout_run,picture_marks)
+	klayout -b -r flow/picture_marked.py -rd gds=$(FLOW_BUILD)/final.gds -rd marks=$(FLOW_BUILD)/picture_marks.txt \
+	  -rd png=doc/xpdr_layout.png -rd width=640 > $(FLOW_BUILD)/release_picture.log 2>&1 \
+	  || (tail -5 $(FLOW_BUILD)/release_picture.log; false)
+
 # Feed points of the IR-drop analysis, where the chip's TopMetal2 rails cross our straps: the stated feed
 # (rails of each net every 100 um), a sparser one (every 200 um) and the straps' ends alone, chosen by the
 # configuration's feed
