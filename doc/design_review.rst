@@ -123,7 +123,9 @@ and ran no flow. The table keeps each finding with its fix and the test or run t
      - serious
      - The decoder output register runs on the free clock, and standby is acknowledged without waiting for
        ``tc_ready``.
-     - bench run ``standby`` with ``tc_ready`` held low
+     - bench run ``standby`` with ``tc_ready`` held low; the FIFO's unit bench catches the planted fault
+       ``decoder_register_gated``. On the folded sources of release 1.3 the bench's ``standby`` run no
+       longer fails on that fault, and its ``tc_level`` run does.
    * - C5
      - The turnaround word had no stated weight, and one reading saturates inside the Doppler range.
      - minor
@@ -300,9 +302,11 @@ and ran no flow. The table keeps each finding with its fix and the test or run t
      - The clock insertion delay grew to 2.3 ns at release 1.1 (root gate, eleven buffers, an inferred gate
        and one more buffer on the worst path's capture clock).
      - minor
-     - None in release 1.2, whose ECO keeps the tree: the new registers hang on existing leaves and no tree
-       cell changes. Listed as open.
-     - the sign-off's clock figures of the ECO's layout, equal to release 1.1's
+     - None in release 1.2, whose ECO keeps the tree. Release 1.3 builds a planned clock network in its
+       place (specification, Clocks; H1 and I1 to I7): 9 cells to the deepest registers, a mean arrival of
+       1.736 ns and 6.92 mW of clock buffers and inverters.
+     - the sign-off's clock figures of release 1.2's layout (run 35); ``check-clock-arrival`` and
+       ``check-clock-power`` of release 1.3 (runs 38 to 40)
    * - F3
      - The README ran to 18.5 kB and its power tables repeated the release page.
      - minor

@@ -3,6 +3,199 @@ Releases
 
 Releases are named by their commit, since the history carries no tags.
 
+Release 1.3
+-----------
+
+Release 1.3 is the block ``xpdr`` at commit cc8679c. It is the next base layout, as prepared for the next
+tape-out, with release 1.2's function and ports and three changes to the design:
+
+* Release 1.2's level interrupt is part of the sources. ``rtl/`` and ``tb/`` are release 1.2's patched
+  copy, the testbench runs ``tc_level`` (ten runs), and the specification, interface page and model describe
+  LEVEL_THRESH and TC_LEVEL as ordinary function. Release 1.2's ECO patches and its configuration
+  ``xpdr-eco1`` stay at commit 4ca7b22, from which release 1.2 rebuilds. The ECO scripts stay for the next
+  ECO, which starts from this release's routed database.
+* The clock network is planned (specification, Clocks): our own script builds it from the gates that it
+  finds on the clock nets, with inverter levels below the unit gates, the far unit gates halfway along the
+  trunk and balance only where a path needs it, in place of the general tree builder.
+* 61 islands of 17 spare cells are placed after global placement, for metal-only fixes (integration notes,
+  Spare cells).
+
+From a clean checkout of that commit, with an empty build folder and an empty home folder, ``make signoff``
+(run 39) ended in SIGNOFF PASS with every project check, the views and the sparse-feed IR drop passing, and
+``signoff run signoff/xpdr.toml --release`` (run 40) ended in SIGNOFF PASS with 31 checks, all 13 planted
+faults caught and the record within 2% of run 38's. Both rebuilt the same routed DEF, byte for byte, as run
+38, which recorded the figures. The path to the clock network is in run 37: the tree builder with other
+settings, then eight trials of the planned network, between a network that met the arrival at 11.1 mW and
+one that met the power at 1.89 ns.
+
+.. image:: xpdr_layout.png
+   :width: 640
+   :alt: routed layout of release 1.3 with the SRAMs, the clock trunk and the spare islands marked
+
+The picture is release 1.3's routed layout (``make release-picture``, runs 38 and 39): the SRAMs framed in
+blue, the clock trunk in red from the root gate by the ``core_clk`` pin on the west edge through the trunk
+buffer to the unit gates (ranging east, modulator north, telecommand and receive south and west) and on to
+each unit gate's top cells, and the spare islands in green, denser over the register block and the FIFO.
+
+Figures
+~~~~~~~
+
+.. list-table:: Release 1.2 and release 1.3
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (run 35)
+     - release 1.3 (runs 38 and 39)
+   * - worst setup slack, slow corner
+     - +0.287 ns
+     - +0.411 ns (``tc_ready`` into the FIFO's output register)
+   * - worst hold slack, fast corner
+     - +0.056 ns
+     - +0.049 ns
+   * - workload power, typical corner (goal 47.0 mW)
+     - 49.30 mW
+     - 46.21 mW
+   * - clock buffers and inverters (goal 7.0 mW)
+     - 10.06 mW, 4,707 cells
+     - 6.92 mW, 1,323 cells
+   * - clock network power in the sign-off's own split (buffers, gates, register clock pins)
+     - 12.96 mW
+     - 9.83 mW
+   * - mean register arrival, slow corner, flow's report (goal 1.8 ns)
+     - 2.291 and 2.432 ns
+     - 1.736 and 1.597 ns
+   * - sign-off's clock latency, slow corner
+     - 2.309 and 2.421 ns
+     - 1.799 and 1.596 ns
+   * - cells from the clock pin to a ranging register behind an inferred gate
+     - 11 (receive register, tree builder on the folded sources, run 37)
+     - 9
+   * - hold cells
+     - 646
+     - 1,332
+   * - standby share of standard-cell power
+     - 4.98%
+     - 5.16% (0.84 mW against 16.25 mW)
+   * - flops, behind clock gates
+     - 8,044, 99.12%
+     - 8,105 with 61 spares, 98.37%
+   * - cell area, placed cells
+     - 919,792 um2, 49,710
+     - 909,648 um2, 47,744 (1,037 spares)
+   * - utilization after the tree and repairs
+     - 58.76%
+     - 58.28%
+   * - spare islands
+     - none
+     - 61, 1.34% of the cell area, every register within 139.8 um
+   * - the sign-off's RTL simulation of the ten runs
+     - 29.6 s
+     - 31.2 s (run 38)
+   * - mutants caught (all, control)
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+
+.. list-table:: Clock network by part, workload window (``make power-breakdown``)
+   :header-rows: 1
+
+   * - part
+     - release 1.2 (run 35)
+     - release 1.3 (run 38)
+   * - full-rate trunk
+     - 135 cells, 0.99 mW
+     - 36 cells, 0.88 mW
+   * - unit and register-block branches
+     - 749 cells, 5.51 mW
+     - 374 cells, 4.10 mW
+   * - trees behind inferred gates
+     - 3,665 cells, 2.97 mW
+     - 814 cells, 1.73 mW
+   * - padding (chain links)
+     - 158 cells, 0.59 mW
+     - 99 cells, 0.21 mW
+
+.. list-table:: Power by kind of cell, workload window
+   :header-rows: 1
+
+   * - kind
+     - release 1.2 (run 35)
+     - release 1.3 (run 38)
+   * - flops
+     - 24.89 mW
+     - 24.90 mW
+   * - clock buffers and inverters
+     - 10.06 mW
+     - 6.92 mW
+   * - logic
+     - 6.94 mW
+     - 6.99 mW
+   * - clock gates
+     - 2.89 mW
+     - 2.91 mW
+   * - repair and hold buffers
+     - 2.47 mW
+     - 2.47 mW
+   * - SRAMs
+     - 2.03 mW
+     - 2.03 mW
+
+The mean arrival fell by 0.55 ns on ``core_clk`` and the clock buffers by 3.1 mW together: the network has 9
+cells to the deepest registers where the tree builder had 11 to 12, and a third of the cells. The spread that
+it leaves between gated and ungated registers (1.7 ns at the slow corner) doubled the hold cells, though the
+repair and hold buffers draw the same 2.47 mW as at release 1.2. The worst setup path is now a decoder port path, where release 1.2's was the snapshot SRAM's
+read path. Run 38's record in ``runs/`` lists each mode's and corner's worst paths.
+
+The sign-off's own clock latency, which it measures in its own way, comes to 1.799 ns for ``core_clk``, less
+than 1 ps under the 1.8 ns that the plan set for the mean arrival. The goal is met with 64 ps to spare by the
+project's check, which reads the flow's report on extracted wires, and by the sign-off's figure with none.
+
+Checks beside the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On run 38's layout (the same DEF as run 39's): the kit's antenna deck made stricter gave 0 markers in
+12 minutes (``make antenna-strict``). The full deck set with the extra rules and density (``-D decks=full``,
+49 minutes beside other runs) gave no marker of the main and extra rules and 56 density markers in the same 12
+rules as release 1.1's layout (run 23a), all minimum densities of a block without fill and no maximum:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 15 items passed, 2917 s
+           fail rule/AFil.g, M1.j, M2.j, M3.j, M4.j, M5.j, TM1.c, TM2.c: 1 marker each (global minimum density)
+           fail rule/M2Fil.h, M3Fil.h, M4Fil.h, M5Fil.h: 12 markers each (800 x 800 um windows)
+
+   Activ      Density % = 31.79%  [Min = 35.00%,  Max = 55.00%]
+   Metal1     Density % = 27.97%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 12.81%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 11.42%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % =  8.68%  [Min = 25.00%,  Max = 70.00%]
+
+The chip's fill brings these densities up; the block has no fill of its own, as at release 1.0 and 1.1.
+
+What was not run or is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The sign-off's clock latency for ``core_clk`` (1.799 ns) meets the 1.8 ns goal by under 1 ps, and the
+  clock buffers (6.92 mW) meet 7.0 mW by 0.08 mW. Review finding I2 showed that the two goals pull against
+  each other in this structure; run 37 gives the trials on either side.
+* I3: the far unit gates stand halfway along the trunk, up to 900 um from their enable logic, and the
+  reset synchronizer stays early to keep those enables in time. The gating checks pass after repair, but no
+  check bounds the enable wire.
+* I4: the unbalanced spread doubled the hold cells (1,332 against 646) and left the fast-corner hold slack
+  at +0.049 ns.
+* The register block's subtrees, the pin subtree's gates and the port registers are balanced by ``buf_2``
+  chains (99 cells, 0.21 mW), measured at the slow corner only; the sign-off's clock check passes at every
+  corner.
+* The spare cells are placed and checked, but no metal-only ECO has used them yet: the kept ECO stage
+  places new cells, which a ``[frozen]`` table that keeps the base layers would reject (H4).
+* The spare islands favour control logic found by instance name, which after flat synthesis matches mostly
+  flops. A spare flop's output stays unknown in four-state simulation, since it has no clock; nothing reads
+  it.
+* The bench's level cases stay thin at the top level (no push after the core reset, none at
+  LEVEL_THRESH = 0); the FIFO's unit bench now covers thresholds 0, 1, 40, 200, 257, 258, 259 and 511.
+* The planted fault D6 is caught by the bench's bank comparison before the bench prints its clocks per
+  sample, so the figure of 16 rests on run 16a.
+* Release 1.1's and 1.0's open items stand.
+
 Release 1.2
 -----------
 

@@ -137,7 +137,7 @@ edges in reset. Every clock gate is an ``sg13g2_slgcp_1`` whose test input is dr
 ``test_mode``.
 
 Clock network
-^^^^^^^^^^^^^
+~~~~~~~~~~~~~
 
 The clock network is built by our own script (``flow/clock_tree.tcl``, sourced by the tree stage) from the
 gates that it finds on the clock nets, and no clock net is left to a general tree builder. Release 1.2's tree
@@ -593,7 +593,10 @@ block, so that every other cell keeps its place. The sources and the flow's stag
 so ``make`` still rebuilds that database byte for byte. The change is written in ``eco/``: the RTL and
 testbench changes as patches, and the changed registers as read off the RTL diff (``eco/changes.txt``).
 ``make eco-src`` applies the patches with ``patch -p1`` to a copy of the sources in ``build/eco/src``.
-Without a patch in ``eco/`` the ECO targets stop.
+Without a patch in ``eco/`` the ECO targets stop. From release 1.3 the routed database holds islands of
+spare cells for a change of tens of cells in the metal layers alone (:doc:`integration`, Spare cells). The
+ECO stage as it stands places new cells, so a metal-only ECO that maps its change onto the spares is still
+to be written; it would keep the base layers under the sign-off's ``[frozen]`` table.
 
 Release 1.2 added the telecommand FIFO level interrupt to release 1.1's routed database in this way. The
 sources now hold that function, and its patches, change list and sign-off configuration stay at release
