@@ -202,6 +202,16 @@ check-clock-power-fails: power-breakdown
 	$(PYTHON) checks/bad_inputs.py clock-power-over $(CLOCK_BREAKDOWN) $(CHECKS_BUILD)/clock_power_over.txt
 	$(EXPECT_MISS) clock_buffer_mw $(PYTHON) checks/clock_power.py $(CHECKS_BUILD)/clock_power_over.txt
 
+# The clock power check on a power analysis of its own of the layout in build/flow, for the planted faults
+# that change the clock network
+OWN_POWER = build/signoff_own_power
+
+.PHONY: check-clock-power-own
+check-clock-power-own:
+	$(call need,build/flow/final.def,the routed layout)
+	signoff run $(SIGNOFF_CONFIG) --only power -j $(POWER_THREADS) --out $(OWN_POWER)
+	$(MAKE) --no-print-directory check-clock-power POWER_SIGNOFF=$(OWN_POWER) POWER_BUILD=build/power_own
+
 check-clock-arrival:
 	$(call need,$(CLOCK_REPORT),the flow's clock report of the routed database)
 	$(PYTHON) checks/clock_arrival.py $(CLOCK_REPORT)

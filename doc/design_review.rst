@@ -434,7 +434,8 @@ and ran no flow. The table keeps each finding with its fix and the test or run t
      - The leaves are the smallest cell that keeps its edge near 0.15 ns at the slow corner (``buf_2`` to
        45 fF, ``buf_4`` to 90, ``buf_8`` to 180), and below the unit gates the levels are inverters, a
        third of a buffer's internal energy; the plan gives a power budget for each part of the network.
-     - ``make check-clock-power`` and the power breakdown of the release run; trials 13h, 13n and 14i
+     - ``make check-clock-power`` and the power breakdown of the release run; trials 13h, 13n and 14i;
+       planted fault ``clock_cells_sized_for_speed`` (``check-clock-power``, 9.55 mW)
    * - I2
      - The 1.8 ns mean had no margin (trial 13f 1.799 ns) and was met only through I1's oversizing;
        resizing for I1 alone lifted it to 1.89 ns (trial 13h).
@@ -442,7 +443,8 @@ and ran no flow. The table keeps each finding with its fix and the test or run t
      - The unit gates more than 700 um from the root gate stand halfway along their trunk wire with their
        top cells, in place of a tap buffer, and the inverter levels of I1 take about half the delay of a
        buffer level (trial 14i: 1.736 ns and 6.92 mW on the same layout).
-     - ``make check-clock-arrival`` and ``check-clock-power`` on the same routed layout
+     - ``make check-clock-arrival`` and ``check-clock-power`` on the same routed layout; planted fault
+       ``clock_trunk_taps_only`` (``check-clock-arrival``, 1.932 ns)
    * - I3
      - The pin subtree's balance chain also delays the reset synchronizer and the standby controller, and
        the unit gates are moved up to 960 um from their enable logic, whose ``nand2_1`` then drove a 188 fF

@@ -375,9 +375,20 @@ them at a release run.
      - unit bench of ``turnaround`` (the word saturates)
    * - ``correlator_skips_samples``
      - D6
-     - the bench (``clocks_per_sample`` 16)
+     - the bench (its workload run's bank comparison; ``clocks_per_sample`` 16 in run 16a)
+   * - ``level_event_on_push``
+     - G3
+     - the bench's ``tc_level`` run
+   * - ``clock_cells_sized_for_speed``
+     - I1
+     - ``check-clock-power`` on a power analysis of the rebuilt layout (9.55 mW against 7.0)
+   * - ``clock_trunk_taps_only``
+     - I2
+     - ``check-clock-arrival`` on the rebuilt layout (1.932 ns against 1.8)
 
-R7 and R8 are timing findings that only the timing sign-off can catch, so they have no planted fault.
+R7 and R8 are timing findings that only the timing sign-off can catch, so they have no planted fault. The
+two faults of the clock network patch ``flow/clock_tree.tcl`` and rebuild the layout from the tree stage.
+G1 and G2 planted their bugs in the ECO stage, which release 1.3 does not run; they stay with release 1.2.
 
 Results
 -------

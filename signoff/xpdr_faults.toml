@@ -108,3 +108,21 @@ release = true
 # release 1.2 (commit 4ca7b22) keeps them with its ECO configuration.
 # G1 eco_repair_on_start_nets: repair free to buffer any start net
 # G2 eco_first_equal_net: reused values taken from the first equal net, the root of its tree, with no tap
+
+# I1: every clock cell sized for speed, which met the mean arrival at 11.1 mW of clock buffers
+[[fault]]
+name = "clock_cells_sized_for_speed"
+patch = "tests/faults/clock_cells_sized_for_speed.patch"
+build = "make build/flow/final.gds -o build/flow/2_floorplan.odb -o build/flow/3_pdn.odb -o build/flow/4_scan.odb -o build/flow/5_gplace.odb -o build/flow/5_spares.odb -o build/flow/6_stitch.odb -o build/flow/7_dplace.odb -o build/flow/8_place_repair.odb"
+command = "make check-clock-power-own"
+says = "over 7.0 mW"
+release = true
+
+# I2: the slew-sized network without the far unit gates halfway along the trunk and without inverter levels
+[[fault]]
+name = "clock_trunk_taps_only"
+patch = "tests/faults/clock_trunk_taps_only.patch"
+build = "make build/flow/final.odb -o build/flow/2_floorplan.odb -o build/flow/3_pdn.odb -o build/flow/4_scan.odb -o build/flow/5_gplace.odb -o build/flow/5_spares.odb -o build/flow/6_stitch.odb -o build/flow/7_dplace.odb -o build/flow/8_place_repair.odb"
+command = "make check-clock-arrival"
+says = "over 1.8 ns"
+release = true
