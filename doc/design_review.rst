@@ -306,7 +306,7 @@ and ran no flow. The table keeps each finding with its fix and the test or run t
        place (specification, Clocks; H1 and I1 to I7): 9 cells to the deepest registers, a mean arrival of
        1.736 ns and 6.92 mW of clock buffers and inverters.
      - the sign-off's clock figures of release 1.2's layout (run 35); ``check-clock-arrival`` and
-       ``check-clock-power`` of release 1.3 (runs 38 to 40)
+       ``check-clock-power`` of release 1.3 (runs 38 to 43)
    * - F3
      - The README ran to 18.5 kB and its power tables repeated the release page.
      - minor

@@ -17,7 +17,7 @@ Both clock inputs expect a driver no weaker than ``sg13g2_buf_4``. The root cloc
 the ``core_clk`` pin, so the chip's standby gating happens right at the block's edge.
 
 The mean register arrival behind the pins is 1.74 ns for ``core_clk`` and 1.60 ns for ``axi_clk`` at the
-slow corner (the flow's report of run 39; the sign-off's own latency is 1.80 and 1.60 ns), with the
+slow corner (the flow's report of runs 39 and 41; the sign-off's own latency is 1.80 and 1.60 ns), with the
 registers on port paths within 0.35 ns of their clock's mean at every corner. The
 views carry the latencies that the chip's clock tree has to allow for (Views below).
 
@@ -102,7 +102,7 @@ the drop stays small, because the TopMetal1 straps and the Metal5 straps below t
    * - rails of each net every 200 um
      - 204
      - 0.098%, 1.17 mV
-     - run 39, release 1.3 (46.21 mW)
+     - runs 39 and 41, release 1.3 (46.21 mW)
    * - TopMetal2 rails of each net every 100 um (the stated feed)
      - 442 (VDD), 408 (VSS)
      - 0.071%, 0.85 mV
@@ -151,7 +151,7 @@ Views
 ``make views`` builds the hand-off views from the routed database into ``build/views``, and ``make
 check-views`` reads each back; ``make signoff`` does both. Releases 1.2 and 1.3 change no port, pin or pin
 place of release 1.1, so a chip built around an earlier abstract takes release 1.3's without change, but
-the clock latencies below changed with the clock network. The views were built and checked in run 39.
+the clock latencies below changed with the clock network. The views were built and checked in runs 39 and 41.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +179,7 @@ the clock latencies below changed with the clock network. The views were built a
 
 ``check-views`` times each model in a wrapper netlist with the flat sign-off's constraints of that mode and
 corner, and compares every port's worst setup and hold slack with the flat slack. A model more optimistic
-than the flat slack by more than 10 ps fails. The worst difference was 4.8 ps at release 1.3 (run 39),
+than the flat slack by more than 10 ps fails. The worst difference was 4.8 ps at release 1.3 (runs 39 and 41),
 6.5 ps at release 1.1 (run 24) and 4.5 ps at release 1.0. The check is seen to fail on
 a slow model built on nominal capacitance, which is 184 ps off.
 
@@ -188,11 +188,11 @@ A chip that times the block from its models has to know four things:
 * The models' arcs count from the clock pin and hold the clock tree inside, while the port budgets above
   count from the mean clock arrival at the registers. The integration's budgets must add that arrival (for
   ``core_clk`` at release 1.3 1.80 ns at the slow corner, 1.21 ns at typical and 0.85 ns at fast, by the
-  sign-off of run 39; at release 1.1 2.31, 1.44 and 0.94 ns; at release 1.0 2.02, 1.29 and 0.87 ns).
+  sign-off of runs 39 and 41; at release 1.1 2.31, 1.44 and 0.94 ns; at release 1.0 2.02, 1.29 and 0.87 ns).
 * The models' setup and hold arcs already hold the 5% cell derate, and their delay arcs are nominal, so the
   chip applies its derate to the model instance's delays.
 * Some inputs read less slack in the model than flat (the flat report keeps only each endpoint's worst
-  path), so the models are pessimistic there: up to 429 ps at release 1.3 (run 39), up to 486 ps on
+  path), so the models are pessimistic there: up to 429 ps at release 1.3 (runs 39 and 41), up to 486 ps on
   ``s_axi_bready`` at release 1.1, up to 82 ps at release 1.0.
 * The reset inputs' recovery arcs hold the tree latency, while the flat bound on the resets ignores it. The
   models then showed 0.9 to 2.3 ns more slack on ``core_rst_n`` and ``axi_rst_n`` than flat timing at

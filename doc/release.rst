@@ -6,7 +6,7 @@ Releases are named by their commit, since the history carries no tags.
 Release 1.3
 -----------
 
-Release 1.3 is the block ``xpdr`` at commit cc8679c. It is the next base layout, as prepared for the next
+Release 1.3 is the block ``xpdr`` at commit aa218e6. It is the next base layout, as prepared for the next
 tape-out, with release 1.2's function and ports and three changes to the design:
 
 * Release 1.2's level interrupt is part of the sources. ``rtl/`` and ``tb/`` are release 1.2's patched
@@ -21,18 +21,21 @@ tape-out, with release 1.2's function and ports and three changes to the design:
   Spare cells).
 
 From a clean checkout of that commit, with an empty build folder and an empty home folder, ``make signoff``
-(run 39) ended in SIGNOFF PASS with every project check, the views and the sparse-feed IR drop passing, and
-``signoff run signoff/xpdr.toml --release`` (run 40) ended in SIGNOFF PASS with 31 checks, all 13 planted
-faults caught and the record within 2% of run 38's. Both rebuilt the same routed DEF, byte for byte, as run
-38, which recorded the figures. The path to the clock network is in run 37: the tree builder with other
-settings, then eight trials of the planned network, between a network that met the arrival at 11.1 mW and
-one that met the power at 1.89 ns.
+(run 41) ended in SIGNOFF PASS with every project check, the views and the sparse-feed IR drop passing, and
+``signoff run signoff/xpdr.toml --release`` (run 43) ended in SIGNOFF PASS with 31 checks, all 15 planted
+faults caught and the record within 2% of run 38's. Each rebuilt the same routed DEF, byte for byte, as run
+38, which recorded the figures. Commit cc8679c, the design of aa218e6 without the clock network's two planted
+faults, passed the same pair of runs (39 and 40, with 13 of 13 faults). The first release run of aa218e6
+(run 42) failed 4 of its 15 faults when the machine's disk filled under the fault copies; the other 30 checks
+passed, and run 43 ran again with the disk cleared. The path to the clock network is in run 37: the tree
+builder with other settings, then eight trials of the planned network, between a network that met the
+arrival at 11.1 mW and one that met the power at 1.89 ns.
 
 .. image:: xpdr_layout.png
    :width: 640
    :alt: routed layout of release 1.3 with the SRAMs, the clock trunk and the spare islands marked
 
-The picture is release 1.3's routed layout (``make release-picture``, runs 38 and 39): the SRAMs framed in
+The picture is release 1.3's routed layout (``make release-picture``, runs 38 and 41): the SRAMs framed in
 blue, the clock trunk in red from the root gate by the ``core_clk`` pin on the west edge through the trunk
 buffer to the unit gates (ranging east, modulator north, telecommand and receive south and west) and on to
 each unit gate's top cells, and the spare islands in green, denser over the register block and the FIFO.
@@ -45,7 +48,7 @@ Figures
 
    * - figure
      - release 1.2 (run 35)
-     - release 1.3 (runs 38 and 39)
+     - release 1.3 (runs 38 and 41)
    * - worst setup slack, slow corner
      - +0.287 ns
      - +0.411 ns (``tc_ready`` into the FIFO's output register)
@@ -152,7 +155,7 @@ project's check, which reads the flow's report on extracted wires, and by the si
 Checks beside the sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On run 38's layout (the same DEF as run 39's): the kit's antenna deck made stricter gave 0 markers in
+On run 38's layout (the same DEF as runs 39 to 43): the kit's antenna deck made stricter gave 0 markers in
 12 minutes (``make antenna-strict``). The full deck set with the extra rules and density (``-D decks=full``,
 49 minutes beside other runs) gave no marker of the main and extra rules and 56 density markers in the same 12
 rules as release 1.1's layout (run 23a), all minimum densities of a block without fill and no maximum:

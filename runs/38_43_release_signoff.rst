@@ -1,4 +1,4 @@
-Runs 38 to 40: release 1.3
+Runs 38 to 43: release 1.3
 ==========================
 
 Run 38: the record of the candidate's layout
@@ -104,3 +104,28 @@ planted faults caught and the record's 21 figures within 2% of run 38's, in 43 m
 
 The report excerpts are ``39_signoff_report.txt`` and ``40_release_report.txt``. Not run on this layout: the
 IR drop with the straps fed only at their ends (run 23a ran it on release 1.1's layout).
+
+Runs 41 to 43: make signoff and the release runs at aa218e6
+-----------------------------------------------------------
+
+Commit aa218e6 adds the planted faults of review findings I1 and I2 to cc8679c; the design, the flow and the
+checks are the same. Two fresh clones of it, side by side: ``make signoff THREADS=8`` (run 41) rebuilt the
+same DEF (md5 ``18d70fcc...``) and ended in SIGNOFF PASS with 30 checks and every project check, the views and
+the sparse-feed IR drop passing, with the same figures as run 39, in 33 minutes. The release run (run 42)
+passed 30 checks but failed the faults, 11 of 15 caught: the machine's disk filled while the fault copies
+ran, and four unit benches stopped on their build (``No space left on device``) in place of their fault.
+Once old build folders were deleted (92 GB free), the release run ran again from a fresh clone (run 43, 49
+minutes, the same DEF):
+
+.. code-block:: text
+
+   SIGNOFF PASS xpdr: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  faults       15 of 15 items passed, 775 s
+   PASS  record       21 of 21 items passed, 0 s
+
+   pass clock_cells_sized_for_speed: the command exited with 2 and printed 'over 7.0 mW'
+   pass clock_trunk_taps_only: the command exited with 2 and printed 'over 1.8 ns'
+
+The clock network's faults were both caught: ``clock_cells_sized_for_speed`` by ``check-clock-power`` on a
+power analysis of the rebuilt layout, and ``clock_trunk_taps_only`` by ``check-clock-arrival``. The report
+excerpts are ``41_signoff_report.txt``, ``42_release_report.txt`` and ``43_release_report.txt``.
