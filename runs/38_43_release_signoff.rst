@@ -127,5 +127,7 @@ minutes, the same DEF):
    pass clock_trunk_taps_only: the command exited with 2 and printed 'over 1.8 ns'
 
 The clock network's faults were both caught: ``clock_cells_sized_for_speed`` by ``check-clock-power`` on a
-power analysis of the rebuilt layout, and ``clock_trunk_taps_only`` by ``check-clock-arrival``. The report
+power analysis of the rebuilt layout, and ``clock_trunk_taps_only`` by ``check-clock-arrival``. Before they
+were added, each was tried by hand in a copy of run 40's build: the first rebuilt layout drew 9.55 mW of
+clock buffers and inverters, the second had a mean arrival of 1.932 ns on ``core_clk``. The report
 excerpts are ``41_signoff_report.txt``, ``42_release_report.txt`` and ``43_release_report.txt``.

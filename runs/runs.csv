@@ -57,9 +57,10 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc_count,cell_
 34_release12_second_bars,2026-12-21,358ba42,sign-off,0.287,0.00,0.056,,0,919792,"release run: 32 checks pass, faults 13 of 15 (the G2 patch no longer applied; a release 1.1 fault judged by the ECO's bench, which reads the patched copy); SIGNOFF FAIL",31_36_release_signoff.rst
 35_release12_signoff,2026-12-21,4ca7b22,sign-off,0.287,0.00,0.056,,0,919792,"release 1.2: make signoff on a clean checkout, both configurations SIGNOFF PASS with every project check and the views; DEFs equal to release 1.1's and run 30's",31_36_release_signoff.rst
 36_release12_bars,2026-12-21,4ca7b22,sign-off,0.287,0.00,0.056,,0,919792,"release 1.2: signoff run signoff/xpdr_eco1.toml --release, SIGNOFF PASS, 33 checks, 3 of 3 faults caught",31_36_release_signoff.rst
+36a_ci_fold,2026-12-22,b8af62d,synthesis,,,,,,,"landing checks of the folded sources: 10 of 12 steps, the bridge proofs' miters no longer built (fixed in b4800c6)",36a_fold_landing.rst
 37_clock_trials,2026-12-22,b8af62d,route,0.656,0.00,,,0,,"trials of the planned clock network on one placed database of the folded sources (flow figures): 14i draws 6.92 mW of clock buffers and inverters and 46.21 mW in all, mean arrival 1.736 and 1.597 ns",37_clock_trials.rst
 38_release13_record,2026-12-22,0696db4,sign-off,0.411,0.00,0.049,,0,909648,"signoff run --record on the release 1.3 candidate's layout: SIGNOFF PASS, 29 checks, 46.21 mW; stricter antenna deck 0 markers",38_43_release_signoff.rst
-38a_release13_extras,2026-12-22,cc8679c,sign-off,,,,,56,,"run 38's layout: stricter antenna deck 0 markers; full DRC deck set: main and extra rules 0 markers, 56 minimum-density markers in 12 rules (no fill)",38_43_release_signoff.rst
+38a_release13_extras,2026-12-22,0696db4,sign-off,,,,,56,,"run 38's layout: stricter antenna deck 0 markers; full DRC deck set: main and extra rules 0 markers, 56 minimum-density markers in 12 rules (no fill)",38_43_release_signoff.rst
 39_release13_signoff,2026-12-22,cc8679c,sign-off,0.411,0.00,0.049,,0,909648,"release 1.3: make signoff on a clean checkout, SIGNOFF PASS, 30 checks, every project check and the views pass; DEF equal to run 38's",38_43_release_signoff.rst
 40_release13_bars,2026-12-22,cc8679c,sign-off,0.411,0.00,0.049,,0,909648,"release 1.3: signoff run signoff/xpdr.toml --release on a clean checkout, SIGNOFF PASS, 31 checks, 13 of 13 faults caught",38_43_release_signoff.rst
 41_release13_signoff,2026-12-22,aa218e6,sign-off,0.411,0.00,0.049,,0,909648,"release 1.3: make signoff on a clean checkout, SIGNOFF PASS, 30 checks, every project check and the views pass; DEF equal to run 38's",38_43_release_signoff.rst
