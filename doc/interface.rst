@@ -255,8 +255,9 @@ values in standby. Unused bits read 0.
    * - 0x0004
      - VERSION
      - RO
-     - 0x00024E0A
-     - [7:0] LANES (10), [15:8] phases (78), [31:16] map version (0x0002)
+     - 0x00034E0A
+     - [7:0] LANES (10), [15:8] phases (78), [31:16] map version (0x0003; release 1.3 reads 0x0002,
+       so 0x00024E0A after reset)
    * - 0x0008
      - STANDBY
      - RW
@@ -362,7 +363,8 @@ values in standby. Unused bits read 0.
      - CHIP_AID
      - RW
      - 0x0
-     - [15:0] carrier aiding coefficient, [16] CODE_T2B
+     - [15:0] carrier aiding coefficient, [16] CODE_T2B, [17] CHIP_INVERT (release 1.4; release 1.3
+       lacks it, and its bit 17 reads 0 and ignores writes)
    * - 0x0408
      - CODE_PHASE
      - RW
@@ -435,7 +437,22 @@ lets the unit go on from there, so software reloads what it needs after a gap. C
 ``mod_valid`` hold from that point. ``mod_valid`` needs RX_EN and MOD_EN both set and the carrier locked.
 
 The read-only status fields show the units' outputs at the moment of the read and have no reset value of
-their own. VERSION shows the ``LANES`` parameter that the block was built with.
+their own. VERSION shows the ``LANES`` parameter that the block was built with, and its map version tells
+the metal revision: 0x0002 is release 1.3, 0x0003 release 1.4.
+
+Chip polarity (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CHIP_AID.CHIP_INVERT selects the polarity of the regenerated ranging chip. With it clear, ``mod_range_chip``
+is the voted chip, as in release 1.3. With it set, ``mod_range_chip`` is the inverse of the voted chip. The
+inversion is taken at the data input of the port's own register, so the port stays a flop's output and
+changes only at a rising edge of the ranging unit's clock (CTRL.RANGE_EN set, or the core in reset). The
+port's reset value stays 0, whatever the polarity. CHIP_INVERT is a core register on the ranging page beside
+CODE_T2B: cleared by ``core_rst_n`` only, kept in standby, written only when ``wstrb[2]`` is set, and read
+back in bit 17. Its write takes effect at the third ``core_clk`` edge after the handshake like every core
+register's, and the port's register loads the chip in the new polarity from the next edge at which the
+ranging unit runs. Release 1.3 lacks the bit: there the port is always the voted chip. No other register
+and no port changes.
 
 Windows
 -------
@@ -585,6 +602,29 @@ Requests that meet
    * - first access after either reset
      - After an AXI reset the access waits for ready and completes. After a core reset a core access
        answers SLVERR until CORE_READY is 1.
+   * - CHIP_AID write that changes CHIP_INVERT, taking effect at the edge at which the code registers
+       step to a new chip (release 1.4)
+     - At that edge the port's register still loads the old chip in the old polarity. At the next edge it
+       loads the new chip in the new polarity, so the port changes at most once, and no clock shows the new
+       chip in the old polarity or the old chip in the new one.
+   * - CHIP_AID write that changes CHIP_INVERT while CTRL.RANGE_EN is clear (release 1.4)
+     - The bit takes the write and reads back at once; the port holds its value, since the unit's clock is
+       stopped. At the first edge after RANGE_EN is set again the port loads the held chip in the new
+       polarity, so it can change at that edge although the code has not stepped.
+   * - CHIP_AID write with ``wstrb[2]`` clear (release 1.4)
+     - CHIP_INVERT and CODE_T2B keep their values; bytes 0 and 1 (the aiding coefficient) follow their own
+       strobes. With ``wstrb[2]`` set, both bits take bits 16 and 17 of the data together.
+   * - core reset alone with CHIP_INVERT set (release 1.4)
+     - The reset clears CHIP_INVERT and CODE_T2B with the rest of the core, and the port's register to 0
+       while the reset is asserted. After it the port is the voted chip again. The first CHIP_AID access
+       after the reset ends answers SLVERR until CORE_READY is 1, then reads 0 in bits 16 and 17.
+   * - AXI reset alone with CHIP_INVERT set (release 1.4)
+     - The core keeps CHIP_INVERT, and the port goes on with the inverted chip through the reset without a
+       break. The first CHIP_AID read after the bus side is back waits for ready and returns bit 17 set.
+   * - standby with CHIP_INVERT set (release 1.4)
+     - The bit is kept. The port holds its last value while the root gate is closed, and after the exit
+       the port goes on in the inverted polarity. A CHIP_AID write in standby answers SLVERR and changes
+       nothing; a read returns the held bit.
    * - IRQ_STATUS write of 1 to TC_LEVEL and a new TC_LEVEL event on the same edge
      - The bit stays set, as for the other events.
    * - FIFO push and a word taken by the decoder in one clock, with the level at LEVEL_THRESH - 1

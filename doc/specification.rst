@@ -594,13 +594,154 @@ so ``make`` still rebuilds that database byte for byte. The change is written in
 testbench changes as patches, and the changed registers as read off the RTL diff (``eco/changes.txt``).
 ``make eco-src`` applies the patches with ``patch -p1`` to a copy of the sources in ``build/eco/src``.
 Without a patch in ``eco/`` the ECO targets stop. From release 1.3 the routed database holds islands of
-spare cells for a change of tens of cells in the metal layers alone (:doc:`integration`, Spare cells). The
-ECO stage as it stands places new cells, so a metal-only ECO that maps its change onto the spares is still
-to be written; it would keep the base layers under the sign-off's ``[frozen]`` table.
+spare cells for a change of tens of cells in the metal layers alone (:doc:`integration`, Spare cells), and
+from release 1.4 the ECO is metal-only: the patch is wired onto those spares, no cell is added, removed,
+moved or resized, and only the changed nets get new wire.
 
-Release 1.2 added the telecommand FIFO level interrupt to release 1.1's routed database in this way. The
-sources now hold that function, and its patches, change list and sign-off configuration stay at release
-1.2's commit. The figures below are those of that change.
+Release 1.2 added the telecommand FIFO level interrupt to release 1.1's routed database, with new cells
+placed among the old. The sources now hold that function, and its patches, change list and sign-off
+configuration stay at release 1.2's commit. Release 1.4 is the first metal-only ECO, on release 1.3's routed
+database. Both are described below, release 1.4 first.
+
+Release 1.4's change
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL patch adds the CHIP_INVERT register beside CODE_T2B on the ranging page of the core registers, its
+read-back in bit 17 of CHIP_AID, the inversion at the data input of ``mod_range_chip``'s register in the
+ranging unit, and VERSION 0x0003. No port changes. :doc:`interface` (Chip polarity) gives the function.
+
+The patch is computed as at release 1.2 (next section): four registers differ from the routed netlist.
+
+.. list-table:: What the patch changes
+   :header-rows: 1
+
+   * - register
+     - change
+     - copied cone
+   * - ``u_axi_regs.u_core_regs.chip_invert``
+     - new
+     - 4 cells: the hold multiplexer as NOR2, two inverters and an A22OI
+   * - ``u_axi_regs.u_core_bridge.result_data[17]``
+     - read of CHIP_AID bit 17
+     - 13 cells: synthesis rebuilt the whole read multiplexer of bit 17
+   * - ``u_axi_regs.u_slave.read_data[16]``
+     - VERSION bit 16
+     - 1 NAND2
+   * - ``u_ranging_code.mod_range_chip``
+     - voted chip through the polarity
+     - 1 XOR2
+
+Synthesis of the patched RTL also infers one more clock gate, over the FIFO's write pointers, which the routed
+netlist holds by a multiplexer behind the root gate. Their next state is the same either way, so the patch
+leaves them as they are (the patch report lists the gate).
+
+Mapping onto the spare islands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The islands hold NAND2, NOR2, INV, A21OI, O21AI, MUX2, XOR2, ``buf_2`` and the scan flop with reset, so the
+copied cones (19 cells, 6 of them A22OI) are rewritten in those kinds by ``flow/eco_map.py``. For each
+changed register it tries, smallest first, the old data net combined with the new register (an XOR2, or the
+old data ORed with CHIP_INVERT and up to two nets of the cone, as A21OI and inverters), single cells and
+pairs of cells of the islands' kinds over the cone's input nets, and the copied cone where it is already of
+those kinds. Every candidate's next state goes into one graph with the patched netlist's, and ABC's SAT
+sweeping keeps only the candidates that it proves equal. The smallest proved form of each register is used.
+
+.. list-table:: The mapped patch
+   :header-rows: 1
+
+   * - register
+     - cells
+     - function
+   * - ``chip_invert``
+     - NOR2, MUX2, scan flop
+     - hold multiplexer on the write select of word 0x0101 with ``wstrb[2]``, made from two routed nets
+   * - ``result_data[17]``
+     - NAND2, INV, A21OI, INV
+     - old bit 17 ORed with CHIP_INVERT under the select of word 0x0101 and the core read
+   * - ``read_data[16]``
+     - NAND2
+     - the copied cell on two routed nets; the old data net's driver is left with no load
+   * - ``mod_range_chip``
+     - XOR2
+     - old data (the voted chip) XOR CHIP_INVERT
+   * - CHIP_INVERT's long net
+     - ``buf_2``
+     - repeater halfway to the XOR2
+
+That is one flop, eight logic cells and one repeater, ten spares in all.
+
+Spares, clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage (``flow/eco_spares.tcl``) reads ``build/flow/final.odb`` and finds every object by query.
+Each patch cell goes to the median place of the nets and cells that it joins, and the cell whose nearest
+free spare of its kind lies closest takes it; the others settle again around it. A spare more than 200 um
+from its place stops the stage. A routed value is taken from the nearest of its equal nets (buffered copies
+of one signal) whose driver has room under the fanout limit of 8.
+
+The new register's clock pin must join a leaf of the ranging page's subtree with room under the fanout limit.
+CODE_T2B's own leaf already drives 8 registers, and of the subtree's 11 leaves only one has room: the leaf of
+seven CHIP_RATE bits by the core bridge (``clknet_plan_859``). The register is therefore given the spare
+flop nearest to that leaf's registers (island 53), and the rest of the patch settles around it. A tap through
+an island's ``buf_2`` was not needed, so the clock tree gains one sink and no cell. The reset pin joins the
+nearest net of the core reset's buffer tree with room, and the scan enable the nearest non-inverted net of
+the scan enable's tree. The flop joins the nearest ``core_clk`` scan chain between two neighbours (after
+CHIP_RATE bit 24, before RATIO_DEN bit 12, in chain 6): the first neighbour's Q net loses the second's scan
+input and gains the flop's, and the flop's Q takes the second's. A link whose cut would remove wire on a held
+layer is passed over.
+
+The long net (K4). The register sits by the register block at (506, 1043) um and the XOR2 by the chip
+register at (1050, 590) um, about 1,000 um apart. At the project's 0.25 fF per um that is 250 fF of wire,
+about 265 fF with the pins and 300 fF with the slow corner's wire scaling, at the 0.3 pF that ``sdfrbpq_1``
+Q may drive, and the route round the SRAMs is longer still. The stage therefore puts a spare
+``buf_2`` (island 39, at (705, 798) um) on the far part of any patch net whose loads lie more than 500 um
+from its driver: 444 um from the register and 553 um to the XOR2, about 110 and 140 fF.
+
+The used spares lose their don't-touch mark and their ties. The stage writes ``used_spares.txt`` and the new
+chain list, which the scan, spare and gating checks read, so that a used spare counts as a functional cell
+(K2). Cells that lose their last load stay in place and are listed (the old driver of ``read_data[16]``'s
+data, an inverter).
+
+Wires
+~~~~~
+
+Only nets whose pins change get new wire, and every other net keeps its wiring, so the masks that change are
+those that the new wires and the cut-back ones use. A net that loses a pin is cut back: the router's paths are
+read one by one, and a path on no remaining pin goes when it ends in the open, or when it is a via dropped
+from a passing wire onto the pin that left; a path with a patch of metal stays while it joins two paths. A
+cut that would remove wire on Metal5, Via4, TopVia1 or TopMetal1 stops the stage. A net left on one pin
+keeps no wire. The tie nets of an island in use run their Metal2 over the pins of the island's cells, so the
+new nets could not reach those pins; they lose their wire and are routed again inside the island.
+
+The flow's router, given the whole database, would move neighbours and clock trunks and put long runs on
+Metal5 (K1). The changed nets are therefore routed in a session of their own (``flow/eco_route.tcl``) read
+from the patched DEF, in which every other net is held as special wiring, so that the router cannot touch
+it, and the changed nets may use Metal1 to Metal4 only (Metal1 for the spares' pins under the tie wires). A
+net that gained pins keeps its wire: in that session its old wire and pins are held on a special net of
+their own, and the segment of the old wire on Metal2 to Metal4 nearest to the new pins stands as a pin of the
+net, so that the new branch ends on the old wire. ``flow/eco_splice.tcl`` then joins the router's new paths
+to the kept wires in the patched database and writes the ECO's final database, DEF, netlist and parasitics
+as the flow's finishing stage does, with no fill step, since fill is a base layer.
+
+Rerouted nets. The patch's cells have 22 input pins and 10 outputs, the five islands in use hold five tie
+nets each, and the three changed registers leave their old data nets, so at most 22 + 10 + 25 + 3 = 60 nets
+change. The sign-off's ``nets_rerouted`` goal is that bound.
+
+Masks. The new wires use Metal1 to Metal4 and Via1 to Via3, so at most seven masks change. The project's
+GDS comparison (``checks/mask_diff.py``) compares release 1.3's and release 1.4's GDS layer by layer, writes
+the list of changed masks and fails when a mask outside those seven differs.
+
+Checks of release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration is ``signoff/xpdr_eco2.toml`` (run name ``xpdr-eco2``). It includes the
+locked limits, takes its design and bench from the patched copy and its synthesis netlist from the patched
+RTL, and compares the final layout with release 1.3's routed DEF as make rebuilds it in a ``[frozen]`` table
+that keeps the base layers, ports, pins, pin order, outline and clock tree, with Metal5, Via4, TopVia1 and
+TopMetal1 held (K3). The used spare flop is the clock tree's one new sink and its one exception. Its goals
+are the workload power of at most 47.0 mW, no added cell and at most 60 rerouted nets. Every target of
+release 1.3 is judged again on the ECO's layout, the clock network's 7.0 mW and the 1.8 ns mean arrival
+included.
 
 Release 1.2's change
 ~~~~~~~~~~~~~~~~~~~~

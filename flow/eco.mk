@@ -1,8 +1,8 @@
-# A functional change made as an ECO on this release's routed database (build/flow/final.odb). The change is
-# written as patches and a list of changed registers in eco/ (eco/*.patch, eco/changes.txt; release 1.2's
-# are at its own commit). The sources are copied into the build folder and the patches applied to the copy;
-# the patched RTL is synthesized again, and the ECO stage brings the changed registers' cones into the
-# routed database. Without a patch in eco/ the ECO targets stop at once.
+# A functional change made as a metal-only ECO on release 1.3's routed database (build/flow/final.odb). The
+# change is written as patches and a list of changed registers in eco/ (release 1.2's are at its own commit).
+# The sources are copied into the build folder and the patches applied to the copy; the patched RTL is
+# synthesized again, and the ECO stages wire the changed registers' cones onto the spare cells. Without a patch
+# in eco/ the ECO targets stop at once.
 ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(wildcard eco/*.patch)
@@ -34,48 +34,57 @@ eco-synth: eco-src
 	  $(MAKE) --no-print-directory synth-run SYNTH_DIR=$(ECO_SYNTH) RTL="$(ECO_RTL)" && \
 	  $(STAMP) write $(ECO_SYNTH)/inputs.sha $(ECO_RTL) tools/synth.tcl constraints/func.sdc; fi
 
-# The patch: changed and new registers, and the cells of their cones that the routed netlist lacks
+# The patch: changed and new registers and the cells of their cones that the routed netlist lacks, computed
+# against release 1.3's routed netlist with its spare cells left out, then the same patch in the islands' kinds
 KIT_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,\
   $(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 ECO_START := build/flow/final.odb
-ECO_PATCH := $(ECO_BUILD)/patch/patch.tcl
+ECO_PATCH := $(ECO_BUILD)/patch/patch.json
+ECO_MAPPED := $(ECO_BUILD)/patch/mapped.tcl
 SCAN_TWINS := sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2 \
   sg13g2_dfrbp_1=sg13g2_sdfrbp_1 sg13g2_dfrbp_2=sg13g2_sdfrbp_2
+SPARE_NAMES := --leave-out 'spare_.*'
 
-.PHONY: eco-patch eco-layout eco-gds
-eco-patch: $(ECO_PATCH)
+.PHONY: eco-patch eco-layout eco-gds eco-checks eco-checks-fails eco-picture
+eco-patch: $(ECO_MAPPED)
 
 $(ECO_SYNTH)/xpdr.v: $(ECO_PATCHES) $(ECO_FROZEN) tools/synth.tcl constraints/func.sdc
 	$(MAKE) --no-print-directory eco-synth
 
 ECO_PATCH_RUN = $(PYTHON) flow/eco_patch.py --old build/flow/final.v --new $(ECO_SYNTH)/xpdr.v \
-  $(addprefix --lib ,$(KIT_LIBS)) $(addprefix --scan-twin ,$(SCAN_TWINS))
+  $(addprefix --lib ,$(KIT_LIBS)) $(addprefix --scan-twin ,$(SCAN_TWINS)) $(SPARE_NAMES)
 
 $(ECO_PATCH): flow/eco_patch.py eco/changes.txt build/flow/final.odb $(ECO_SYNTH)/xpdr.v
 	$(ECO_PATCH_RUN) --expect eco/changes.txt --out $(ECO_BUILD)/patch
 
-# The list check on a bad input: the list without the TC_LEVEL event register
+$(ECO_MAPPED): flow/eco_map.py flow/eco_patch.py $(ECO_PATCH)
+	$(PYTHON) flow/eco_map.py --old build/flow/final.v --new $(ECO_SYNTH)/xpdr.v $(addprefix --lib ,$(KIT_LIBS)) \
+	  $(SPARE_NAMES) --patch $(ECO_PATCH) --out $(ECO_BUILD)/patch
+
+# The list check on a bad input: the list without the new register
 .PHONY: eco-patch-fails
 eco-patch-fails: $(ECO_PATCH)
 	mkdir -p $(ECO_BUILD)/patch_bad
-	grep -v 'u_tc_fifo.level_event' eco/changes.txt > $(ECO_BUILD)/patch_bad/changes.txt
+	grep -v 'chip_invert' eco/changes.txt > $(ECO_BUILD)/patch_bad/changes.txt
 	checks/expect_miss eco_changes_unexpected $(ECO_PATCH_RUN) --expect $(ECO_BUILD)/patch_bad/changes.txt \
 	  --out $(ECO_BUILD)/patch_bad
 
-# The ECO stage and then the flow's own routing and finishing stages in the ECO's folder. Private, so that
-# release 1.1's stages, when make rebuilds them first, keep their own folder.
-$(ECO_BUILD)/10_groute.odb $(ECO_BUILD)/11_route.odb $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds: \
+# The metal-only stages in the ECO's folder: the patch wired onto spares, the changed nets routed in a session
+# of their own, and their new paths spliced into the patched database. Private, so that release 1.3's stages,
+# when make rebuilds them first, keep their own folder.
+$(ECO_BUILD)/eco_spares.odb $(ECO_BUILD)/eco_route_paths.tcl $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds: \
   private FLOW_BUILD = $(ECO_BUILD)
 
-$(ECO_BUILD)/10_groute.odb: flow/eco.tcl $(FLOW_CHECKS) $(ECO_PATCH) build/flow/final.odb
-	export ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) ECO_CHAINS=build/flow/scan_chains.txt && $(call layout_run,eco)
+$(ECO_BUILD)/eco_spares.odb: flow/eco_spares.tcl flow/eco_wires.tcl $(ECO_MAPPED) build/flow/final.odb
+	export ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) ECO_CHAINS=build/flow/scan_chains.txt && \
+	  $(call layout_run,eco_spares)
 
-$(ECO_BUILD)/11_route.odb: flow/route.tcl $(FLOW_CHECKS) $(ECO_BUILD)/10_groute.odb
-	$(call layout_run,route)
+$(ECO_BUILD)/eco_route_paths.tcl: flow/eco_route.tcl flow/eco_wires.tcl $(ECO_BUILD)/eco_spares.odb
+	export ECO_BUILD=$(ECO_BUILD) && $(call layout_run,eco_route)
 
-$(ECO_BUILD)/final.odb: flow/finish.tcl $(FLOW_CHECKS) $(ECO_BUILD)/11_route.odb
-	$(call layout_run,finish)
+$(ECO_BUILD)/final.odb: flow/eco_splice.tcl flow/extract.tcl $(FLOW_CHECKS) $(ECO_BUILD)/eco_route_paths.tcl
+	export ECO_BUILD=$(ECO_BUILD) && $(call layout_run,eco_splice)
 
 $(ECO_BUILD)/final.gds: flow/merge_gds.py $(ECO_BUILD)/final.odb
 	$(merge_gds)
@@ -96,15 +105,25 @@ check-eco-scope-fails:
 	sed '0,/\.D([^)]*)/s//.D(eco_bad_net)/' $(ECO_BUILD)/final.v > $(ECO_BUILD)/scope_bad/final.v
 	checks/expect_miss eco_start_pins_moved $(ECO_SCOPE) --eco $(ECO_BUILD)/scope_bad/final.v
 
-# Picture of the ECO's layout with the cells that it added marked, for the release page
-.PHONY: eco-picture
-eco-picture: $(ECO_BUILD)/final.gds
-	$(ECO_SCOPE) --eco $(ECO_BUILD)/final.v --write-added $(ECO_BUILD)/added_cells.txt
-	klayout -b -r flow/picture_marked.py -rd gds=$(ECO_BUILD)/final.gds -rd def=$(ECO_BUILD)/final.def \
-	  -rd cells=$(ECO_BUILD)/added_cells.txt -rd png=$(ECO_BUILD)/eco_layout.png -rd width=640 \
-	  > $(ECO_BUILD)/picture.log 2>&1 || (tail -5 $(ECO_BUILD)/picture.log; false)
+# The project's checks on the ECO's layout, with the used spares as functional cells, and the masks that
+# changed against release 1.3's GDS
+ECO_CHECKS = ROUTED_NETLIST=$(ECO_BUILD)/final.v SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt \
+  ROUTED_DEF=$(ECO_BUILD)/final.def USED_SPARES=$(ECO_BUILD)/used_spares.txt CHECKS_BUILD=$(ECO_BUILD)/checks \
+  CHECKS_DESIGN=eco/design.json CLOCK_REPORT=$(ECO_BUILD)/final_clocks.rpt CLOCK_DEF=$(ECO_BUILD)/final.def \
+  SIGNOFF_CONFIG=signoff/xpdr_eco2.toml SIGNOFF_LAYOUT=$(ECO_BUILD)/final.def SIDE_PREFIX=$(ECO_BUILD)/signoff_ \
+  POWER_SIGNOFF=build/signoff/xpdr-eco2 POWER_BUILD=$(ECO_BUILD)/power MASK_NEW=$(ECO_BUILD)/final.gds \
+  MASK_LIST=$(ECO_BUILD)/masks_changed.rst
 
-# The ECO's own checks on bad inputs, for the job that brings a patch (the list check's bad input drops a
-# register of release 1.2's list; the next ECO names one of its own)
-.PHONY: eco-checks-fails
-eco-checks-fails: check-eco-scope-fails eco-patch-fails
+eco-checks: $(ECO_BUILD)/final.gds
+	$(MAKE) --no-print-directory checks check-masks check-eco-scope $(ECO_CHECKS)
+
+eco-checks-fails: $(ECO_BUILD)/final.gds eco-patch-fails
+	$(MAKE) --no-print-directory check-scan-shift-fails check-gating-fails check-spares-fails check-masks-fails \
+	  check-eco-scope-fails $(ECO_CHECKS)
+
+# Picture of the ECO's layout with the used spares marked, for the release page
+eco-picture: $(ECO_BUILD)/final.gds
+	awk '!/^#/ {print $$1}' $(ECO_BUILD)/used_spares.txt > $(ECO_BUILD)/used_cells.txt
+	klayout -b -r flow/picture_marked.py -rd gds=$(ECO_BUILD)/final.gds -rd def=$(ECO_BUILD)/final.def \
+	  -rd cells=$(ECO_BUILD)/used_cells.txt -rd png=$(ECO_BUILD)/eco_layout.png -rd width=640 \
+	  > $(ECO_BUILD)/picture.log 2>&1 || (tail -5 $(ECO_BUILD)/picture.log; false)

@@ -13,6 +13,7 @@ netlist. Writes DIR/patch.tcl for the ECO stage and DIR/patch_report.txt.
 """
 import argparse
 import collections
+import json
 import re
 import subprocess
 import sys
@@ -207,10 +208,15 @@ def register_key(instance):
 # One design: drivers, loads, sources and the graph nodes of its nets
 
 class Design:
-    def __init__(self, tag, path, cells):
+    def __init__(self, tag, path, cells, leave_out=()):
         self.tag = tag
         self.cells = cells
         self.ports, self.instances, aliases = read_netlist(path)
+        # Spare cells carry no function until an ECO wires them: tied inputs, open outputs
+        self.left_out = sorted(name for name in self.instances
+                               if any(re.fullmatch(pattern, name) for pattern in leave_out))
+        for name in self.left_out:
+            del self.instances[name]
         self.alias = {}
         for left, right in aliases:
             self.alias[left] = right
@@ -491,6 +497,8 @@ def main():
     parser.add_argument('--hold', action='append', default=['scan_en', 'test_mode'])
     parser.add_argument('--inserted-port', action='append', default=['scan_out'])
     parser.add_argument('--expect', help='the changed and added registers, gates and macro pins, one a line')
+    parser.add_argument('--leave-out', action='append', default=[],
+                        help='a regular expression of routed instances that carry no function (spare cells)')
     arguments = parser.parse_args()
     folder = pathlib.Path(arguments.out)
     folder.mkdir(parents=True, exist_ok=True)
@@ -499,7 +507,9 @@ def main():
     for path in arguments.lib:
         cells.update(read_liberty(path))
     scan_twin = dict(item.split('=') for item in arguments.scan_twin)
-    old = Design('old', arguments.old, cells)
+    old = Design('old', arguments.old, cells, arguments.leave_out)
+    if old.left_out:
+        print(f'eco_patch: {len(old.left_out)} routed instances left out as spare cells')
     new = Design('new', arguments.new, cells)
 
     graph = Graph()
@@ -608,6 +618,8 @@ def main():
         f'clock gates changed: {len(gate_patches)}',
         *[f'  {old_gate} ({new_gate})' for new_gate, old_gate in gate_patches],
         f'clock gates added: {len(patch.new_gates)}',
+        f'gates inferred over registers that the routed netlist holds by multiplexer: {len(patch.extra_gates)}',
+        *[f'  {gate}' for gate in patch.extra_gates],
         f'cells added: {len(patch.new_instances)}',
         *[f'  {cell} {count}' for cell, count in sorted(collections.Counter(
             cell for cell, _ in patch.new_instances.values()).items())],
@@ -658,9 +670,16 @@ class Patch:
         owner = {key: gate for gate, keys in sinks_old.items() for key in keys}
         gate_map = {}
         patches = []
+        self.extra_gates = []
         for new_gate, members in sinks_new.items():
             votes = collections.Counter(owner[key] for key in members if key in owner)
             gate_map[new_gate] = votes.most_common(1)[0][0] if votes else None
+            # Synthesis may infer a gate for registers that the routed netlist clocks from the gate above with a
+            # hold multiplexer. Their next state is the same, so that gate is no change and has no routed twin.
+            outer, _ = self.new.clock_path(new_gate)
+            if gate_map[new_gate] is not None and outer and gate_map[new_gate] == outer[0]:
+                self.extra_gates.append(new_gate)
+                gate_map[new_gate] = None
         for new_gate, old_gate in list(gate_map.items()):
             if old_gate is None:
                 continue
@@ -867,6 +886,17 @@ class Patch:
         for gate in self.new_gates.values():
             lines.append(f'eco_test_pin {quote(gate)}')
         pathlib.Path(path).write_text('\n'.join(lines) + '\n')
+        record = {
+            'nets': self.new_nets,
+            'cells': {instance: [cell, pins] for instance, (cell, pins) in self.new_instances.items()},
+            'disconnect': self.disconnect,
+            'connect': self.connections,
+            'choices': self.choices,
+            'clock_sinks': [[instance, pin, kind, source] for instance, pin, (kind, source) in self.clock_sinks],
+            'scan_flops': self.scan_flops,
+            'new_gates': self.new_gates,
+        }
+        pathlib.Path(path).with_suffix('.json').write_text(json.dumps(record, indent=1) + '\n')
 
 
 def escape_odb(name):

@@ -1,0 +1,63 @@
+# The router's new paths joined to the wires that the changed nets kept, and the ECO's final database, DEF,
+# netlist and parasitics, as the flow's finishing stage writes them. Fill and every cell stay as they are.
+set stage_start [clock milliseconds]
+set_thread_count $::env(FLOW_THREADS)
+read_db $::env(ECO_BUILD)/eco_spares.odb
+set flow_read_db 1
+set flow_corners {slow fast}
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/routing_layers.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/eco_wires.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set new_paths [dict create]
+proc eco_path {net_name ops} { dict lappend ::new_paths $net_name $ops }
+source $::env(ECO_BUILD)/eco_route_paths.tcl
+
+set spliced 0
+dict for {net_name paths} $new_paths {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { error "eco splice: no net $net_name" }
+  set kept {}
+  if {[$net getWire] ne "NULL"} {
+    set kept [wire_paths [$net getWire]]
+  } else {
+    odb::dbWire_create $net
+  }
+  foreach ops $paths {
+    set path_ops {}
+    foreach op $ops {
+      switch [lindex $op 0] {
+        path { lappend path_ops [list path [$tech findLayer [lindex $op 1]] [lindex $op 2]] }
+        tech_via { lappend path_ops [list tech_via [$tech findVia [lindex $op 1]]] }
+        via {
+          set via [$block findVia [lindex $op 1]]
+          if {$via eq "NULL"} { error "eco splice: the router's via [lindex $op 1] is not in the database" }
+          lappend path_ops [list via $via]
+        }
+        default { lappend path_ops $op }
+      }
+    }
+    lappend kept [list $path_ops {}]
+  }
+  encode_paths $net $kept
+  incr spliced [llength $paths]
+}
+puts "eco splice: $spliced new paths on [dict size $new_paths] nets"
+
+global_connect
+check_placement -verbose -report_file_name $::env(FLOW_BUILD)/placement_faults.rpt
+check_supplies
+set antenna_faults [check_antennas]
+if {$antenna_faults != 0} { error "eco splice: $antenna_faults antenna violations, which a metal-only ECO cannot mend with diodes" }
+
+# The database and DEF are written before extraction, which drops the router's patches
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+write_db $::env(FLOW_BUILD)/final.odb
+write_def $::env(FLOW_BUILD)/final.def
+write_verilog -remove_cells $fill_cells $::env(FLOW_BUILD)/final.v
+source $::env(FLOW_DIR)/extract.tcl
+puts [format "eco splice: %.1f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
