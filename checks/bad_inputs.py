@@ -104,6 +104,128 @@ def cut_chain(source, target, chains):
     print(f"bad_inputs: chain 0 cut at {victim} in {target}")
 
 
+def instance_match(text, name):
+    """The instance statement of a cell by its plain name in a netlist's text."""
+    escaped = re.escape("\\" + name + " ") if re.search(r"[^\w]", name) else re.escape(name) + r"\s"
+    return re.search(escaped + r"\s*\((.*?)\)\s*;", text, re.S)
+
+
+def connect(statement, pin, net):
+    """The statement with pin on net, the pin added when it was open."""
+    net = f"{net} " if net.startswith("\\") else net
+    pattern = rf"\.{pin}\((?:[^()]|\([^()]*\))*\)"
+    if re.search(pattern, statement):
+        return re.sub(pattern, lambda _: f".{pin}({net})", statement, count=1)
+    return re.sub(r"\)\s*;\s*$", f",\n    .{pin}({net}));", statement, count=1)
+
+
+def read_used(path):
+    import used_spares
+    try:
+        return used_spares.read(path) if path else {}
+    except (ValueError, OSError) as reason:
+        sys.exit(f"bad_inputs: {reason}")
+
+
+def splice_spare(source, chains, folder, used_path):
+    """A free spare flop spliced into the middle of chain 0, as a metal-only ECO adds a used flop: A/Q to its SCD,
+    its Q to B/SCD, its clock and scan enable on B's nets. Writes the netlist, the chain file, the used-spares list
+    with the flop, and the list that leaves it out."""
+    used = read_used(used_path)
+    text = open(source).read()
+    free = sorted(name for name in re.findall(r"^\s*sg13g2_sdfrbpq_1 (spare_\d+_flop\d+) ", text, re.M)
+                  if name not in used)
+    lines = open(chains).read().splitlines()
+    chain_lines = [index for index, line in enumerate(lines) if line.split()[:1] == ["0"]]
+    if not free or not chain_lines:
+        sys.exit(f"bad_inputs: no free spare flop in {source} or no chain 0 in {chains}")
+    if chain_lines != list(range(chain_lines[0], chain_lines[-1] + 1)):
+        sys.exit(f"bad_inputs: chain 0 is not listed in one block in {chains}")
+    spare = free[0]
+    position = len(chain_lines) // 2
+    after = lines[chain_lines[position]].split()[2].replace("\\", "")
+
+    follower = instance_match(text, after)
+    spare_match = instance_match(text, spare)
+    if not follower or not spare_match:
+        sys.exit(f"bad_inputs: no instance {after} or {spare} in {source}")
+    nets = {pin: pin_net(follower.group(1), pin) for pin in ("SCD", "CLK", "SCE")}
+    if None in nets.values():
+        sys.exit(f"bad_inputs: {after} lacks one of {', '.join(nets)}")
+    wire = f"{spare}_scan_q"
+    spliced = spare_match.group(0)
+    for pin, net in nets.items():
+        spliced = connect(spliced, pin, net)
+    spliced = connect(spliced, "Q", wire)
+    rewired = connect(follower.group(0), "SCD", wire)
+    edits = sorted([(follower.start(), follower.end(), rewired), (spare_match.start(), spare_match.end(), spliced)],
+                   reverse=True)
+    for start, end, replacement in edits:
+        text = text[:start] + replacement + text[end:]
+    declaration = re.search(r"^\s*wire ", text, re.M)
+    text = text[:declaration.start()] + f" wire {wire};\n" + text[declaration.start():]
+
+    names = [lines[index].split()[2] for index in chain_lines]
+    names.insert(position, spare)
+    renumbered = [f"0 {order} {name}" for order, name in enumerate(names)]
+    lines[chain_lines[0]:chain_lines[-1] + 1] = renumbered
+    chain_text = "\n".join(lines) + "\n"
+
+    os.makedirs(folder, exist_ok=True)
+    open(os.path.join(folder, "final.v"), "w").write(text)
+    open(os.path.join(folder, "scan_chains.txt"), "w").write(chain_text)
+    listed = [f"{name} {master} {role}" for name, (master, role) in sorted(used.items())]
+    header = f"# {source} with {spare} spliced into chain 0, by checks/bad_inputs.py"
+    open(os.path.join(folder, "used_spares.txt"), "w").write(
+        "\n".join([header] + listed + [f"{spare} sg13g2_sdfrbpq_1 scan_only"]) + "\n")
+    open(os.path.join(folder, "used_spares_flop_left_out.txt"), "w").write("\n".join([header] + listed) + "\n")
+    print(f"bad_inputs: {spare} spliced into chain 0 before {after} in {folder}")
+
+
+def misname_spares(source, target, used_path):
+    """The used-spares list with three wrong lines: a cell that is no spare, a spare that the design lacks, and a
+    spare under another master."""
+    used = read_used(used_path)
+    text = open(source).read()
+    spares = sorted(set(re.findall(r"\b(spare_\d+_flop\d+)\b", text)) - set(used))
+    if not spares:
+        sys.exit(f"bad_inputs: no free spare flop in {source}")
+    islands = {int(name.split("_")[1]) for name in spares}
+    absent = f"spare_{max(islands) + 1:02d}_flop0"
+    lines = [f"# {used_path or 'an empty list'} with three wrong lines, by checks/bad_inputs.py"]
+    lines += [f"{name} {master} {role}" for name, (master, role) in sorted(used.items())]
+    lines += ["u_root_gate sg13g2_slgcp_1 not_a_spare", f"{absent} sg13g2_sdfrbpq_1 absent_spare",
+              f"{spares[-1]} sg13g2_sdfrbpq_2 wrong_master"]
+    open(target, "w").write("\n".join(lines) + "\n")
+    print(f"bad_inputs: three wrong used spares in {target}")
+
+
+def extra_shape(source, target):
+    """One more Metal5 shape, 10 by 2 um, clear of the others, near the middle of the top cell."""
+    import klayout.db as database
+    import mask_diff
+    layout = database.Layout()
+    try:
+        names = mask_diff.read_layer_names(mask_diff.DEFAULT_LAYER_NAMES)
+        layout.read(source)
+    except (mask_diff.CannotRun, RuntimeError) as reason:
+        sys.exit(f"bad_inputs: {reason}")
+    layer = next(key for key, name in names.items() if name == "Metal5.drawing")
+    top = layout.top_cell()
+    index = layout.layer(*layer)
+    metal = database.Region(top.begin_shapes_rec(index))
+    centre = top.dbbox().center()
+    for step in range(200):
+        shape = database.DBox(centre.x + 5 * step, centre.y, centre.x + 5 * step + 10, centre.y + 2)
+        if metal.interacting(database.Region(shape.to_itype(layout.dbu))).is_empty():
+            break
+    else:
+        sys.exit(f"bad_inputs: no room for a Metal5 shape near the middle of {source}")
+    top.shapes(index).insert(shape)
+    layout.write(target)
+    print(f"bad_inputs: one Metal5 shape ({layer[0]}/{layer[1]}) at {shape} added to {source} in {target}")
+
+
 def failed_ir(source, target):
     """The report's ir check marked failed, as a drop over the limit would leave it."""
     report = json.load(open(source))
@@ -239,6 +361,9 @@ def main():
     command = commands.add_parser("reverse-chain", help=reverse_chain.__doc__)
     command.add_argument("source")
     command.add_argument("target")
+    command = commands.add_parser("extra-shape", help=extra_shape.__doc__)
+    command.add_argument("source")
+    command.add_argument("target")
     command = commands.add_parser("failed-ir", help=failed_ir.__doc__)
     command.add_argument("source")
     command.add_argument("target")
@@ -254,16 +379,33 @@ def main():
     command.add_argument("source")
     command.add_argument("target")
     command.add_argument("chains")
+    command = commands.add_parser("splice-spare", help=splice_spare.__doc__)
+    command.add_argument("source")
+    command.add_argument("chains")
+    command.add_argument("target", help="folder")
+    command.add_argument("--used", help="the used-spares list to keep")
+    command = commands.add_parser("misname-spares", help=misname_spares.__doc__)
+    command.add_argument("source", help="netlist or DEF")
+    command.add_argument("target")
+    command.add_argument("--used", help="the used-spares list to keep")
     args = parser.parse_args()
-    for path in [args.source] + ([args.chains] if args.command == "cut-chain" else []):
+    inputs = [args.source] + ([args.chains] if args.command in ("cut-chain", "splice-spare") else [])
+    for path in inputs + ([args.used] if getattr(args, "used", None) else []):
         if not os.path.isfile(path):
             sys.exit(f"bad_inputs: missing {path}")
     if args.command == "cut-chain":
         cut_chain(args.source, args.target, args.chains)
         return
+    if args.command == "splice-spare":
+        splice_spare(args.source, args.chains, args.target, args.used)
+        return
+    if args.command == "misname-spares":
+        misname_spares(args.source, args.target, args.used)
+        return
     actions = {"bypass-gates": bypass_gates, "extra-stage": extra_stage, "multicycle": multicycle,
                "reverse-chain": reverse_chain, "failed-ir": failed_ir, "clock-power-over": clock_power_over,
-               "raise-arrival": raise_arrival, "spread-group": spread_group, "drop-island": drop_island}
+               "raise-arrival": raise_arrival, "spread-group": spread_group, "drop-island": drop_island,
+               "extra-shape": extra_shape}
     actions[args.command](args.source, args.target)
 
 

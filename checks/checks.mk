@@ -9,6 +9,10 @@ CHECKS_DESIGN ?= design.json
 EXPECT_MISS = checks/expect_miss
 EXPECT_MISSING = checks/expect_missing
 
+# The spare cells that a metal-only ECO wired in, which the scan, gating and spare checks take as functional cells
+USED_SPARES ?=
+USED = $(if $(USED_SPARES),--used $(USED_SPARES))
+
 .PHONY: checks checks-fails four-state-rtl four-state-netlist
 .PHONY: check-xcheck check-xcheck-fails check-xcheck-netlist check-xcheck-netlist-fails
 .PHONY: check-gating check-gating-fails check-carrier-path check-carrier-path-fails
@@ -16,13 +20,13 @@ EXPECT_MISSING = checks/expect_missing
 .PHONY: power-standby power-full ir-sparse ir-sparse-figure ir-sparse-figure-fails
 .PHONY: check-spares check-spares-fails spares-table
 .PHONY: check-clock-power check-clock-power-fails check-clock-arrival check-clock-arrival-fails
-.PHONY: check-clock-spans check-clock-spans-fails
+.PHONY: check-clock-spans check-clock-spans-fails check-masks check-masks-fails
 
 checks: check-xcheck check-xcheck-netlist check-gating check-carrier-path check-scan-shift check-power \
   check-clock-power check-clock-arrival check-clock-spans check-spares
 checks-fails: check-xcheck-fails check-xcheck-netlist-fails check-gating-fails check-carrier-path-fails \
   check-scan-shift-fails check-power-fails check-missing-inputs ir-sparse-figure-fails \
-  check-clock-power-fails check-clock-arrival-fails check-clock-spans-fails check-spares-fails
+  check-clock-power-fails check-clock-arrival-fails check-clock-spans-fails check-spares-fails check-masks-fails
 
 # Stops a recipe when one of its inputs is missing: $(1) files, $(2) what they are
 need = @for file in $(1); do [ -f "$$file" ] || { echo "checks: missing $$file ($(2))"; exit 2; }; done
@@ -51,16 +55,22 @@ check-xcheck-netlist-fails:
 	$(EXPECT_MISS) xcheck_netlist_unknown_controls checks/xcheck --netlist $(ROUTED_NETLIST) \
 	  --build $(CHECKS_BUILD)/xcheck +no_core_reset
 
-# Flops behind clock gates in the routed netlist; the bad copy drives every gated clock from its source
+# Flops behind clock gates in the routed netlist. The bad inputs are a copy that drives every gated clock from
+# its source and a used-spares list with three wrong lines.
 check-gating:
 	$(call need,$(ROUTED_NETLIST),the routed netlist)
-	$(PYTHON) checks/gating.py $(ROUTED_NETLIST)
+	$(call need,$(USED_SPARES),the used spares)
+	$(PYTHON) checks/gating.py $(ROUTED_NETLIST) $(USED)
 
 check-gating-fails:
 	$(call need,$(ROUTED_NETLIST),the routed netlist)
+	$(call need,$(USED_SPARES),the used spares)
 	mkdir -p $(CHECKS_BUILD)
 	$(PYTHON) checks/bad_inputs.py bypass-gates $(ROUTED_NETLIST) $(CHECKS_BUILD)/gates_bypassed.v
-	$(EXPECT_MISS) gated_flop_pct $(PYTHON) checks/gating.py $(CHECKS_BUILD)/gates_bypassed.v
+	$(EXPECT_MISS) gated_flop_pct $(PYTHON) checks/gating.py $(CHECKS_BUILD)/gates_bypassed.v $(USED)
+	$(PYTHON) checks/bad_inputs.py misname-spares $(ROUTED_NETLIST) $(CHECKS_BUILD)/used_misnamed.txt $(USED)
+	$(EXPECT_MISS) used_spares_unmatched $(PYTHON) checks/gating.py $(ROUTED_NETLIST) \
+	  --used $(CHECKS_BUILD)/used_misnamed.txt
 
 # Carrier frequency accumulator: no exception, one-cycle timing into F on the routed netlist, loop latency.
 # The bad inputs are an SDC with a multicycle path on the NCO (caught by the SDC reading and by the timing)
@@ -83,37 +93,63 @@ check-carrier-path-fails:
 	  --carrier-loop $(CHECKS_BUILD)/carrier/carrier_loop_slow.sv
 
 # Scan shift through every chain of the routed netlist, whose chains must still be the chain file's. The bad
-# inputs are the chain file with chain 0 reversed and a netlist whose chain 0 is cut in the middle.
+# inputs are the chain file with chain 0 reversed, a netlist whose chain 0 is cut in the middle, a copy with one
+# more spare flop spliced into chain 0 under a used-spares list that leaves it out, and a used-spares list with
+# three wrong lines. The spliced copy must first pass under the full list, so that the miss comes from the list.
+SCAN_SPLICED = $(CHECKS_BUILD)/scan_bad/spliced
+
 check-scan-shift:
 	$(call need,$(ROUTED_NETLIST) $(SCAN_CHAINS),the routed netlist and its chain file)
-	checks/scan_shift --netlist $(ROUTED_NETLIST) --chains $(SCAN_CHAINS) --build $(CHECKS_BUILD)/scan
+	$(call need,$(USED_SPARES),the used spares)
+	checks/scan_shift --netlist $(ROUTED_NETLIST) --chains $(SCAN_CHAINS) --build $(CHECKS_BUILD)/scan $(USED)
 
 check-scan-shift-fails:
 	$(call need,$(ROUTED_NETLIST) $(SCAN_CHAINS),the routed netlist and its chain file)
+	$(call need,$(USED_SPARES),the used spares)
 	mkdir -p $(CHECKS_BUILD)/scan_bad
 	$(PYTHON) checks/bad_inputs.py reverse-chain $(SCAN_CHAINS) $(CHECKS_BUILD)/scan_bad/reversed_chains.txt
 	$(EXPECT_MISS) scan_chains_ok checks/scan_shift --netlist $(ROUTED_NETLIST) \
-	  --chains $(CHECKS_BUILD)/scan_bad/reversed_chains.txt --build $(CHECKS_BUILD)/scan_bad/reversed
+	  --chains $(CHECKS_BUILD)/scan_bad/reversed_chains.txt --build $(CHECKS_BUILD)/scan_bad/reversed $(USED)
 	$(PYTHON) checks/bad_inputs.py cut-chain $(ROUTED_NETLIST) $(CHECKS_BUILD)/scan_bad/cut.v $(SCAN_CHAINS)
 	$(EXPECT_MISS) scan_chains_ok checks/scan_shift --netlist $(CHECKS_BUILD)/scan_bad/cut.v \
-	  --chains $(SCAN_CHAINS) --build $(CHECKS_BUILD)/scan_bad/cut
+	  --chains $(SCAN_CHAINS) --build $(CHECKS_BUILD)/scan_bad/cut $(USED)
+	$(PYTHON) checks/bad_inputs.py splice-spare $(ROUTED_NETLIST) $(SCAN_CHAINS) $(SCAN_SPLICED) $(USED)
+	checks/scan_shift --netlist $(SCAN_SPLICED)/final.v --chains $(SCAN_SPLICED)/scan_chains.txt \
+	  --used $(SCAN_SPLICED)/used_spares.txt --build $(SCAN_SPLICED)/full_list
+	$(EXPECT_MISS) scan_chains_ok checks/scan_shift --netlist $(SCAN_SPLICED)/final.v \
+	  --chains $(SCAN_SPLICED)/scan_chains.txt --used $(SCAN_SPLICED)/used_spares_flop_left_out.txt \
+	  --build $(SCAN_SPLICED)/flop_left_out
+	$(PYTHON) checks/bad_inputs.py misname-spares $(ROUTED_NETLIST) $(CHECKS_BUILD)/scan_bad/used_misnamed.txt $(USED)
+	$(EXPECT_MISS) used_spares_unmatched checks/scan_shift --netlist $(ROUTED_NETLIST) --chains $(SCAN_CHAINS) \
+	  --used $(CHECKS_BUILD)/scan_bad/used_misnamed.txt --build $(CHECKS_BUILD)/scan_bad/misnamed
 
 # Spare islands in the routed DEF: their share of the standard-cell area, the farthest register from an island,
-# each island's mix and ties, open outputs, and no spare flop on a chain. The bad DEF lacks its most isolated
-# island, so that registers lie far from the rest. spares-table writes the islands' table for the integration
-# notes.
+# each island's mix and ties, open outputs, and no spare flop on a chain. The bad inputs are a DEF that lacks its
+# most isolated island, so that registers lie far from the rest, a chain file with one more spare flop under a
+# used-spares list that leaves it out, and a used-spares list with three wrong lines. spares-table writes the
+# islands' table for the integration notes.
 ROUTED_DEF ?= build/flow/final.def
 SPARES = $(PYTHON) checks/spares.py --chains $(SCAN_CHAINS)
+SPARES_SPLICED = $(CHECKS_BUILD)/spares_bad
 
 check-spares:
 	$(call need,$(ROUTED_DEF) $(SCAN_CHAINS),the routed DEF and its chain file)
-	$(SPARES) --def $(ROUTED_DEF)
+	$(call need,$(USED_SPARES),the used spares)
+	$(SPARES) --def $(ROUTED_DEF) $(USED)
 
 check-spares-fails:
 	$(call need,$(ROUTED_DEF) $(SCAN_CHAINS),the routed DEF and its chain file)
+	$(call need,$(ROUTED_NETLIST) $(USED_SPARES),the routed netlist and the used spares)
 	mkdir -p $(CHECKS_BUILD)
 	$(PYTHON) checks/bad_inputs.py drop-island $(ROUTED_DEF) $(CHECKS_BUILD)/island_dropped.def
-	$(EXPECT_MISS) spare_register_distance_um $(SPARES) --def $(CHECKS_BUILD)/island_dropped.def
+	$(EXPECT_MISS) spare_register_distance_um $(SPARES) --def $(CHECKS_BUILD)/island_dropped.def $(USED)
+	$(PYTHON) checks/bad_inputs.py splice-spare $(ROUTED_NETLIST) $(SCAN_CHAINS) $(SPARES_SPLICED) $(USED)
+	$(PYTHON) checks/spares.py --chains $(SPARES_SPLICED)/scan_chains.txt --def $(ROUTED_DEF) \
+	  --used $(SPARES_SPLICED)/used_spares.txt
+	$(EXPECT_MISS) spare_flops_on_chains $(PYTHON) checks/spares.py --chains $(SPARES_SPLICED)/scan_chains.txt \
+	  --def $(ROUTED_DEF) --used $(SPARES_SPLICED)/used_spares_flop_left_out.txt
+	$(PYTHON) checks/bad_inputs.py misname-spares $(ROUTED_DEF) $(SPARES_SPLICED)/used_misnamed.txt $(USED)
+	$(EXPECT_MISS) used_spares_unmatched $(SPARES) --def $(ROUTED_DEF) --used $(SPARES_SPLICED)/used_misnamed.txt
 
 spares-table:
 	$(call need,$(ROUTED_DEF) $(SCAN_CHAINS),the routed DEF and its chain file)
@@ -146,8 +182,8 @@ check-power-fails: $(POWER_REPORTS)
 	$(EXPECT_MISS) standby_share_pct $(PYTHON) checks/power.py --standby $(SIDE_PREFIX)full/report.json \
 	  --full $(SIDE_PREFIX)standby/report.json --layout-dir $(dir $(SIGNOFF_LAYOUT))
 
-# Every netlist check and the power check stop with the name of a missing input, both at the make target and
-# in the script
+# Every netlist check, the power check and the mask comparison stop with the name of a missing input, both at
+# the make target and in the script
 MISSING = $(CHECKS_BUILD)/missing
 WITHOUT = $(MAKE) --no-print-directory -f tools/tools.mk -f checks/checks.mk CHECKS_BUILD=$(MISSING)
 
@@ -165,6 +201,16 @@ check-missing-inputs:
 	  --chains $(MISSING)/chains.txt --build $(MISSING)
 	$(EXPECT_MISSING) $(MISSING)/report.json $(PYTHON) checks/power.py --standby $(MISSING)/report.json \
 	  --full $(MISSING)/report.json
+	$(EXPECT_MISSING) $(MISSING)/used_spares.txt $(WITHOUT) check-scan-shift USED_SPARES=$(MISSING)/used_spares.txt
+	$(EXPECT_MISSING) $(MISSING)/used_spares.txt $(WITHOUT) check-gating USED_SPARES=$(MISSING)/used_spares.txt
+	$(EXPECT_MISSING) $(MISSING)/used_spares.txt $(WITHOUT) check-spares USED_SPARES=$(MISSING)/used_spares.txt
+	$(EXPECT_MISSING) $(MISSING)/used_spares.txt $(PYTHON) checks/gating.py $(ROUTED_NETLIST) \
+	  --used $(MISSING)/used_spares.txt
+	$(EXPECT_MISSING) $(MISSING)/final.gds $(WITHOUT) check-masks MASK_NEW=$(MISSING)/final.gds
+	$(EXPECT_MISSING) $(MISSING)/final.gds $(MASK_DIFF) --old $(MISSING)/final.gds --new $(MASK_OLD)
+	$(EXPECT_MISSING) $(MISSING)/final.gds $(MASK_DIFF) --old $(MASK_OLD) --new $(MISSING)/final.gds
+	$(EXPECT_MISSING) $(MISSING)/layers.lyp $(MASK_DIFF) --old $(MASK_OLD) --new $(MASK_OLD) \
+	  --layer-names $(MISSING)/layers.lyp
 
 # Static IR drop at a sparser chip feed, by default TopMetal2 rails of each net every 200 um (IR_FEED = ends
 # feeds the straps at their ends alone), by the sign-off's own analysis; its limit is the specification's 3%
@@ -232,3 +278,31 @@ check-clock-spans-fails:
 	mkdir -p $(CHECKS_BUILD)
 	$(PYTHON) checks/bad_inputs.py spread-group $(CLOCK_DEF) $(CHECKS_BUILD)/group_spread.def
 	$(EXPECT_MISS) clock_gate_span_violations $(PYTHON) checks/clock_spans.py --def $(CHECKS_BUILD)/group_spread.def
+
+# Masks that differ between release 1.3's GDS and the ECO's, each layer as the XOR of its flattened shapes. It
+# fails when a mask outside MASK_ALLOWED differs, and writes the list of changed masks for the integration notes.
+# The bad inputs are a copy of the later GDS (of the earlier one while there is none) with one more Metal5 shape,
+# and a truncated copy.
+MASK_OLD ?= build/flow/final.gds
+MASK_NEW ?= $(or $(ECO_BUILD),build/eco)/final.gds
+MASK_LIST ?= $(CHECKS_BUILD)/masks_changed.rst
+MASK_ALLOWED ?= Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
+MASK_THREADS ?= 4
+MASK_DIFF = $(PYTHON) checks/mask_diff.py --allowed $(MASK_ALLOWED) --threads $(MASK_THREADS)
+MASK_BAD_BASE = $(or $(wildcard $(MASK_NEW)),$(MASK_OLD))
+
+check-masks:
+	$(call need,$(MASK_OLD) $(MASK_NEW),the two releases' GDS)
+	mkdir -p $(dir $(MASK_LIST))
+	$(MASK_DIFF) --old $(MASK_OLD) --new $(MASK_NEW) --write $(MASK_LIST)
+
+check-masks-fails:
+	$(call need,$(MASK_OLD),the earlier release's GDS)
+	mkdir -p $(CHECKS_BUILD)/masks
+	$(PYTHON) checks/bad_inputs.py extra-shape $(MASK_BAD_BASE) $(CHECKS_BUILD)/masks/metal5_added.gds
+	$(EXPECT_MISS) masks_changed_not_allowed $(MASK_DIFF) --old $(MASK_OLD) \
+	  --new $(CHECKS_BUILD)/masks/metal5_added.gds
+	head -c 100000 $(MASK_OLD) > $(CHECKS_BUILD)/masks/truncated.gds
+	@if $(MASK_DIFF) --old $(MASK_OLD) --new $(CHECKS_BUILD)/masks/truncated.gds; then \
+	  echo "check-masks-fails: the comparison passed on a truncated GDS"; exit 1; fi
+	rm -f $(CHECKS_BUILD)/masks/metal5_added.gds $(CHECKS_BUILD)/masks/truncated.gds

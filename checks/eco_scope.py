@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
-"""The ECO's reach: every cell of release 1.1's routed netlist is still there with its cell, except the cells
-that the ECO stage removed, and every pin of it keeps its net, except the pins that the patch rewired. Repair
-may buffer the patch's own nets for the new loads, never moving a start pin behind a new buffer.
+"""The ECO's reach: every cell of the start release's routed netlist is still there with its cell, except the
+cells that the ECO stage removed, and every pin of it keeps its net, except the pins that the patch rewired.
 
 eco_scope.py --start build/flow/final.v --eco build/eco/final.v --changes build/eco/eco_changes.txt
 """
@@ -58,7 +57,7 @@ def main():
             removed.add(name)
         elif kind == "pin":
             rewired.add(name)
-        elif kind == "net":
+        elif kind in ("net", "place", "clock", "scan", "reach", "cut", "unloaded", "route"):
             continue
         else:
             fail(f"unread line in {args.changes}: {line.strip()}")

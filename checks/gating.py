@@ -3,7 +3,7 @@
 
 A flop counts as gated when its clock pin reaches a clock port only through buffers, inverters and at least one
 integrated clock-gate cell. A clock that passes any other logic is reported and counts as not gated, as do the
-spare flops, whose clock pins are tied.
+spare flops, whose clock pins are tied. Spare flops that an ECO wired in (--used) count like any other flop.
 """
 import argparse
 import collections
@@ -14,6 +14,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import liberty  # noqa: E402
 import netlist  # noqa: E402
+import used_spares  # noqa: E402
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 DEFAULT_LIBERTY = f"{KIT}/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
@@ -28,14 +29,21 @@ def main():
     parser.add_argument("--top")
     parser.add_argument("--clocks", default="core_clk,axi_clk", help="clock ports, comma separated")
     parser.add_argument("--root-gate", default="u_root_gate")
+    parser.add_argument("--used", help="the ECO's list of used spare cells")
     args = parser.parse_args()
 
-    for path in (args.netlist, args.liberty):
+    for path in (args.netlist, args.liberty) + ((args.used,) if args.used else ()):
         if not os.path.isfile(path):
             print(f"gating: missing {path}")
             return 2
+    try:
+        used = used_spares.read(args.used) if args.used else {}
+    except ValueError as reason:
+        print(f"gating: cannot run: {reason}")
+        return 2
     cells = liberty.read_cells(args.liberty)
     _, top = netlist.read(args.netlist, args.top)
+    unmatched = used_spares.unmatched(used, {instance: cell for cell, instance, _ in top.instances})
     clock_ports = set(args.clocks.split(","))
     missing_ports = clock_ports - set(top.ports)
     if missing_ports:
@@ -130,7 +138,7 @@ def main():
         else:
             origin, gates = trace(clock_bits[0])
         # Spare flops have their clock pins tied, and count as flops without a gate
-        if instance.startswith("spare_"):
+        if instance.startswith("spare_") and instance not in used:
             spare_flops += 1
             origin = "spare flops, " + re.sub(r" \(.*\)$", "", origin)
             by_origin["other: " + origin] += 1
@@ -160,6 +168,12 @@ def main():
     print(f"FIGURE root_gated_flops {behind_root}")
     print(f"FIGURE flops {flops}")
     print(f"FIGURE spare_flops {spare_flops}")
+    if args.used:
+        print(f"FIGURE used_spares_unmatched {len(unmatched)}")
+        for problem in unmatched:
+            print(f"gating: used spares: {problem}")
+        used_flops = sum(1 for master, _ in used.values() if master in cells and cells[master].ff)
+        print(f"gating: {used_flops} used spare flops counted as functional")
     print(f"gating: {gated} of {flops} flops behind a clock gate, {behind_root} behind {args.root_gate}, "
           f"{len(gate_instances)} clock gates, {spare_flops} spare flops counted as not gated")
     for origin, count in by_origin.most_common():
@@ -168,8 +182,9 @@ def main():
         print("gating: flops not behind a gate, by register:")
         for (origin, group), count in ungated_groups.most_common(15):
             print(f"gating:   {count:6d} {group} (clock from {origin})")
-    passed = share >= TARGET_PCT
-    print(f"gating: {'pass' if passed else 'FAIL'} (target at least {TARGET_PCT:.0f}%)")
+    passed = share >= TARGET_PCT and not unmatched
+    unmatched_note = f", {len(unmatched)} used spares unmatched" if unmatched else ""
+    print(f"gating: {'pass' if passed else 'FAIL'} (target at least {TARGET_PCT:.0f}%{unmatched_note})")
     return 0 if passed else 1
 
 

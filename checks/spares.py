@@ -4,7 +4,9 @@
 The spares take at most 1.5% of the standard-cell area (fill aside, spares included), every register lies within
 150 um of an island's centre, each island holds the full mix, every spare input is tied to a tie cell of its own
 island, no spare output drives a net, no spare lies in a placement blockage, and no spare flop is on a scan chain.
---write-table writes the islands' count, mix and places for the integration notes.
+Spares that an ECO wired into the function (--used) are functional cells: the area, distance, tie, output and
+chain rules then hold for the free spares alone, and the mix counts every cell as placed, since a metal-only ECO
+adds and removes none. --write-table writes the islands' count, mix and places for the integration notes.
 """
 import argparse
 import collections
@@ -15,6 +17,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import liberty  # noqa: E402
+import used_spares  # noqa: E402
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
@@ -146,7 +149,7 @@ def read_chains(path):
     return names
 
 
-def measure(design, masters, cells, chains):
+def measure(design, masters, cells, chains, used=()):
     components = design["components"]
     unknown = sorted({master for master, *_ in components.values() if master not in masters})
     if unknown:
@@ -154,9 +157,11 @@ def measure(design, masters, cells, chains):
 
     # Islands and areas
     islands = collections.defaultdict(list)
+    free = collections.defaultdict(list)
     misnamed = []
     cell_area = 0.0
     spare_area = 0.0
+    free_area = 0.0
     for name, (master, *_rest) in components.items():
         width, height, kind = masters[master]
         standard = kind[0] == "CORE" and "SPACER" not in kind
@@ -170,11 +175,14 @@ def measure(design, masters, cells, chains):
             continue
         islands[match.group(1)].append(name)
         spare_area += width * height
-    if not islands:
-        raise CannotRun("no spare island in the layout")
+        if name not in used:
+            free[match.group(1)].append(name)
+            free_area += width * height
+    if not free:
+        raise CannotRun("no free spare island in the layout")
 
     centres = {}
-    for island, names in islands.items():
+    for island, names in free.items():
         boxes = [box(design, masters, name) for name in names]
         centres[island] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
                            (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
@@ -189,7 +197,7 @@ def measure(design, masters, cells, chains):
 
     # Registers and their nearest island
     registers = [name for name, (master, *_r) in components.items()
-                 if master in cells and cells[master].ff and not name.startswith("spare_")]
+                 if master in cells and cells[master].ff and (not name.startswith("spare_") or name in used)]
     if not registers:
         raise CannotRun("no register in the layout")
     nearest_count = collections.Counter()
@@ -213,7 +221,7 @@ def measure(design, masters, cells, chains):
                 pins_of[inst][pin] = net
     driving = []
     untied = []
-    for island, names in islands.items():
+    for island, names in free.items():
         for name in names:
             master = components[name][0]
             if master not in cells:
@@ -238,7 +246,7 @@ def measure(design, masters, cells, chains):
                     untied.append(f"{name}/{pin}")
 
     # Spare flops off the chains
-    spare_flops = [name for names in islands.values() for name in names
+    spare_flops = [name for names in free.values() for name in names
                    if cells[components[name][0]].ff]
     chained = sorted(name for name in spare_flops if name in chains)
 
@@ -255,7 +263,7 @@ def measure(design, masters, cells, chains):
 
     return {
         "islands": islands, "centres": centres, "misnamed": misnamed, "cell_area": cell_area,
-        "spare_area": spare_area, "incomplete": incomplete, "registers": len(registers),
+        "spare_area": spare_area, "free_area": free_area, "incomplete": incomplete, "registers": len(registers),
         "farthest": farthest, "nearest_count": nearest_count, "control_count": control_count,
         "driving": driving, "untied": untied, "spare_flops": spare_flops, "chained": chained,
         "blocked": blocked,
@@ -312,22 +320,26 @@ def main():
     parser.add_argument("--lef", nargs="+", default=DEFAULT_LEFS)
     parser.add_argument("--liberty", default=DEFAULT_LIBERTY)
     parser.add_argument("--write-table", metavar="RST", help="also write the islands' table")
+    parser.add_argument("--used", help="the ECO's list of used spare cells")
     args = parser.parse_args()
 
     try:
-        for path in (args.layout, args.chains, args.liberty):
+        for path in (args.layout, args.chains, args.liberty) + ((args.used,) if args.used else ()):
             if not os.path.isfile(path):
                 raise CannotRun(f"missing {path}")
         masters = read_lef(args.lef)
         cells = liberty.read_cells(args.liberty)
         chains = read_chains(args.chains)
+        used = used_spares.read(args.used) if args.used else {}
         design = read_def(args.layout)
-        result = measure(design, masters, cells, chains)
+        placed = {name: master for name, (master, *_r) in design["components"].items()}
+        unmatched = used_spares.unmatched(used, placed)
+        result = measure(design, masters, cells, chains, used)
     except (CannotRun, ValueError) as reason:
         print(f"spares: cannot run: {reason}")
         return 2
 
-    share = 100 * result["spare_area"] / result["cell_area"]
+    share = 100 * result["free_area"] / result["cell_area"]
     distance, register, island = result["farthest"]
     figures = [
         ("spare_islands", len(result["islands"]), True),
@@ -340,17 +352,27 @@ def main():
         ("spare_cells_blocked", len(result["blocked"]), not result["blocked"]),
         ("spare_names_unread", len(result["misnamed"]), not result["misnamed"]),
     ]
+    if args.used:
+        figures += [("spares_used", len(used), True), ("used_spares_unmatched", len(unmatched), not unmatched)]
     for name, value, _ in figures:
         print(f"FIGURE {name} {value}")
     cells_count = sum(len(names) for names in result["islands"].values())
-    print(f"spares: {len(result['islands'])} islands, {cells_count} cells, {result['spare_area']:.0f} um2 of "
-          f"{result['cell_area']:.0f} um2 of standard cells ({share:.2f}%, limit {AREA_LIMIT_PCT}%)")
+    if args.used:
+        for name, (master, role) in sorted(used.items()):
+            print(f"spares: used {name} ({master}) as {role}")
+        print(f"spares: {len(result['islands'])} islands, {cells_count} cells, {len(used)} used, the free ones "
+              f"{result['free_area']:.0f} um2 of {result['cell_area']:.0f} um2 of standard cells ({share:.2f}%, "
+              f"limit {AREA_LIMIT_PCT}%)")
+    else:
+        print(f"spares: {len(result['islands'])} islands, {cells_count} cells, {result['spare_area']:.0f} um2 of "
+              f"{result['cell_area']:.0f} um2 of standard cells ({share:.2f}%, limit {AREA_LIMIT_PCT}%)")
     print(f"spares: {result['registers']} registers, the farthest {distance:.1f} um from island {island} "
           f"({register}; limit {DISTANCE_LIMIT_UM:.0f} um)")
     print(f"spares: {len(result['spare_flops'])} spare flops, {len(result['chained'])} of them in {args.chains}")
     for label, items in (("incomplete", result["incomplete"]), ("input not tied", result["untied"]),
                          ("output driving", result["driving"]), ("in a blockage", result["blocked"]),
-                         ("name unread", result["misnamed"]), ("on a chain", result["chained"])):
+                         ("name unread", result["misnamed"]), ("on a chain", result["chained"]),
+                         ("used spares", unmatched)):
         for item in items[:10]:
             print(f"spares: {label}: {item}")
     passed = all(ok for _, _, ok in figures)

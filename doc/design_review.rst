@@ -16,7 +16,11 @@ come from a review of release 1.2 and of the plan of release 1.3 (folding the EC
 planned clock network, spare cells), which read the records and ran nothing. I1 to I7 come from a review of
 the clock network's plan (:doc:`specification`, Clocks) against its budgets and between its parts, which
 read the plan, the library, the scripts and the trial layouts 13f and spares_dev (runs/37_clock_trials.rst)
-and ran no flow. The table keeps each finding with its fix and the test or run that covers it. Whether a test passes today is in
+and ran no flow. J1, J2 and K1 to K4 come from a review of release 1.3 and of the plan of release 1.4 (a
+metal-only ECO on the spare cells), which read the records and scripts and ran no flow. L rows come from a
+review of the specification's ECO plan of release 1.4 (ECO flow) against its budgets and between its parts,
+which read the plan, the interface page, the ECO's scripts and the records of its first build, and ran no
+flow. The table keeps each finding with its fix and the test or run that covers it. Whether a test passes today is in
 :doc:`verification` and the README.
 
 .. list-table::
@@ -479,3 +483,56 @@ and ran no flow. The table keeps each finding with its fix and the test or run t
      - minor
      - Both say that the means leave the window out, which the constraints carry as uncertainty.
      - the Clocks section and ``flow/cts.tcl``
+   * - J1
+     - Release 1.3's worst setup path (``tc_ready`` into ``u_tc_fifo.tc_data[14]``, +0.411 ns) passes a
+       ``dlygate4sd3_1`` of 0.63 ns: hold cells (1,332 against 646 at release 1.2) are bought with setup
+       margin, because the network no longer balances gated against ungated registers (I4).
+     - minor
+     - None in a metal-only release, which cannot resize or remove a cell. The next respin narrows the spread
+       at the decoder's port registers. Listed as open.
+     - the ECO's worst paths in its record
+   * - J2
+     - The 1.8 ns mean arrival held by 1 ps on the sign-off's own latency for ``core_clk`` (1.799 ns) while
+       the project's check read 1.736 ns from the flow's clock report, and no document said why the two differ.
+     - minor
+     - The release page says which registers and parasitics each figure counts, and the ECO holds the goal
+       on both.
+     - the release page, Release 1.4; the ECO's sign-off clock figures and ``check-clock-arrival``
+   * - K1
+     - Routed by the flow's router, the patch's long net (register block to the chip register, about
+       1,100 um) would go on Metal5 and Via4, every touched net would lose its whole wire, the scan neighbour's
+       Q net among them, and the router would move neighbours and clock trunks: nine masks would change and
+       parasitics would move on untouched paths at +0.049 ns of fast hold.
+     - serious
+     - Only the changed nets are routed, in a session of their own read from the patched DEF with every other
+       net held as special wiring and Metal4 as the top layer. A touched net keeps the paths that still serve
+       its pins and gets a branch to its nearest segment; a cut that would remove wire on a held layer stops
+       the stage, and a scan link whose cut would do so is passed over. A GDS comparison fails on a mask
+       outside Metal1 to Metal4 and Via1 to Via3.
+     - the ECO's ``[frozen]`` check with Metal5, Via4, TopVia1 and TopMetal1 held, ``nets_rerouted``,
+       ``make check-masks``; planted fault ``eco_touched_net_rerouted``
+   * - K2
+     - The spare rules by name break three checks once a spare is used: the scan check drops every
+       ``spare_*`` instance, so the trace stops at the used flop's neighbour; the spare check fails on a
+       spare flop on a chain with untied inputs; the gating check counts the used flop as ungated.
+     - serious
+     - The ECO stage writes the list of the spares that it used. The scan, gating and spare checks read it
+       and take those as functional cells, and the spare check judges only the free spares against the 1.5%
+       area and 150 um targets.
+     - ``make eco-checks`` (scan shift through every chain with 8,045 flops, the spare check on the ECO's
+       layout); planted fault ``eco_flop_off_chain``
+   * - K3
+     - Holding Metal5 and TopMetal1 alone does not compare Via4 and TopVia1, so a new Via4 dropped from an
+       existing Metal5 wire would pass and still change a mask. A clock tap through an island's ``buf_2``
+       would be a new clock-tree cell, which ``clock_tree`` rejects.
+     - minor
+     - ``layers`` holds Metal5, Via4, TopVia1 and TopMetal1. No tap is used: the new register hangs on a leaf
+       with room, and it is the one exception of ``clock_tree``, with its reason.
+     - the ECO's ``[frozen]`` check
+   * - K4
+     - The long net of the patch carries about 250 fF of wire at 0.25 fF per um, about 300 fF with its pins
+       and the slow corner's wire scaling, at the 0.3 pF that ``sdfrbpq_1`` Q may drive.
+     - minor
+     - A spare ``buf_2`` repeats the far part of any patch net whose loads lie more than 500 um from its
+       driver: one on CHIP_INVERT's net, 444 um from the register and 553 um from the XOR2.
+     - the sign-off's electrical check on the ECO

@@ -114,6 +114,11 @@ ECO_CHECKS = ROUTED_NETLIST=$(ECO_BUILD)/final.v SCAN_CHAINS=$(ECO_BUILD)/scan_c
   POWER_SIGNOFF=build/signoff/xpdr-eco2 POWER_BUILD=$(ECO_BUILD)/power MASK_NEW=$(ECO_BUILD)/final.gds \
   MASK_LIST=$(ECO_BUILD)/masks_changed.rst
 
+# The scan check alone on the ECO's layout, for the planted fault that leaves the used flop off its chain
+.PHONY: eco-check-scan-shift
+eco-check-scan-shift:
+	$(MAKE) --no-print-directory check-scan-shift $(ECO_CHECKS)
+
 eco-checks: $(ECO_BUILD)/final.gds
 	$(MAKE) --no-print-directory checks check-masks check-eco-scope $(ECO_CHECKS)
 
@@ -121,9 +126,10 @@ eco-checks-fails: $(ECO_BUILD)/final.gds eco-patch-fails
 	$(MAKE) --no-print-directory check-scan-shift-fails check-gating-fails check-spares-fails check-masks-fails \
 	  check-eco-scope-fails $(ECO_CHECKS)
 
-# Picture of the ECO's layout with the used spares marked, for the release page
+# Picture of the ECO's layout with the used spares and the router's new segments marked, for the README and
+# the release page
 eco-picture: $(ECO_BUILD)/final.gds
-	awk '!/^#/ {print $$1}' $(ECO_BUILD)/used_spares.txt > $(ECO_BUILD)/used_cells.txt
-	klayout -b -r flow/picture_marked.py -rd gds=$(ECO_BUILD)/final.gds -rd def=$(ECO_BUILD)/final.def \
-	  -rd cells=$(ECO_BUILD)/used_cells.txt -rd png=$(ECO_BUILD)/eco_layout.png -rd width=640 \
-	  > $(ECO_BUILD)/picture.log 2>&1 || (tail -5 $(ECO_BUILD)/picture.log; false)
+	$(PYTHON) flow/eco_marks.py --def $(ECO_BUILD)/final.def --used $(ECO_BUILD)/used_spares.txt \
+	  --paths $(ECO_BUILD)/eco_route_paths.tcl --out $(ECO_BUILD)/picture_marks.txt
+	klayout -b -r flow/picture_marked.py -rd gds=$(ECO_BUILD)/final.gds -rd marks=$(ECO_BUILD)/picture_marks.txt \
+	  -rd png=doc/xpdr_eco2_layout.png -rd width=640 > $(ECO_BUILD)/picture.log 2>&1 || (tail -5 $(ECO_BUILD)/picture.log; false)

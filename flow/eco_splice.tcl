@@ -48,6 +48,31 @@ dict for {net_name paths} $new_paths {
 }
 puts "eco splice: $spliced new paths on [dict size $new_paths] nets"
 
+# The router's checker over the changed nets' area, with every net as it now is: the routing session holds the
+# kept wires on other nets and cannot see what the splice joins
+set area [odb::Rect]
+set first 1
+dict for {net_name paths} $new_paths {
+  set box [[[$block findNet $net_name] getWire] getBBox]
+  if {$box eq "NULL" || $box eq ""} { continue }
+  if {$first} {
+    set area [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set first 0
+  } else {
+    $area merge $box
+  }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set margin [expr {5 * $dbu}]
+set drc_report $::env(FLOW_BUILD)/eco_drc.rpt
+drt::check_drc -output_file $drc_report -box [list [expr {[$area xMin] - $margin}] [expr {[$area yMin] - $margin}] \
+  [expr {[$area xMax] + $margin}] [expr {[$area yMax] + $margin}]]
+set in [open $drc_report]
+set markers [regexp -all {violation type} [read $in]]
+close $in
+if {$markers > 0} { error "eco splice: the router's checker finds $markers violations round the changed nets, see $drc_report" }
+puts "eco splice: no violation round the changed nets"
+
 global_connect
 check_placement -verbose -report_file_name $::env(FLOW_BUILD)/placement_faults.rpt
 check_supplies
