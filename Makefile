@@ -73,6 +73,24 @@ signoff: layout ir-sources
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory views check-views || status=1; \
 	$(MAKE) --no-print-directory ir-sparse-figure || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# Release 1.4, the metal-only ECO on the layout above: its own sign-off configuration with the standby run's
+# power beside it, the project's checks with the used spares and the masks that changed, and its hand-off views
+ECO_SIDE_LOG = $(BUILD)/eco/signoff_side.log
+ECO_VIEWS = FLOW_BUILD=$(BUILD)/eco VIEWS_LAYOUT=$(BUILD)/eco VIEWS_BUILD=$(BUILD)/eco/views \
+  VIEWS_TIMING=$(BUILD)/signoff/xpdr-eco2/timing
+
+.PHONY: signoff-eco
+signoff-eco: eco-gds eco-src
+	status=0; \
+	$(MAKE) --no-print-directory -j 2 power-standby power-full $(ECO_CHECKS) > $(ECO_SIDE_LOG) 2>&1 & \
+	side=$$!; \
+	signoff run signoff/xpdr_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$side || { status=1; tail -30 $(ECO_SIDE_LOG); }; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory views check-views $(ECO_VIEWS) || status=1; \
 	exit $$status
 
 clean:

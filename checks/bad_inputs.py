@@ -346,6 +346,16 @@ def drop_island(source, target):
           f"{source} in {target}")
 
 
+def drop_segment(source, target):
+    """A DEF with the last routing segment of the first routed signal net taken out."""
+    text = open(source).read()
+    start = text.index("\nNETS ")
+    match = re.compile(r"\n\s+NEW [^\n]*\n").search(text, start)
+    if not match:
+        sys.exit(f"bad_inputs: no routed segment in {source}")
+    open(target, "w").write(text[:match.start()] + "\n" + text[match.end():])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -362,6 +372,9 @@ def main():
     command.add_argument("source")
     command.add_argument("target")
     command = commands.add_parser("extra-shape", help=extra_shape.__doc__)
+    command.add_argument("source")
+    command.add_argument("target")
+    command = commands.add_parser("drop-segment", help=drop_segment.__doc__)
     command.add_argument("source")
     command.add_argument("target")
     command = commands.add_parser("failed-ir", help=failed_ir.__doc__)
@@ -405,7 +418,7 @@ def main():
     actions = {"bypass-gates": bypass_gates, "extra-stage": extra_stage, "multicycle": multicycle,
                "reverse-chain": reverse_chain, "failed-ir": failed_ir, "clock-power-over": clock_power_over,
                "raise-arrival": raise_arrival, "spread-group": spread_group, "drop-island": drop_island,
-               "extra-shape": extra_shape}
+               "extra-shape": extra_shape, "drop-segment": drop_segment}
     actions[args.command](args.source, args.target)
 
 

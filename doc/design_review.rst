@@ -536,3 +536,56 @@ flow. The table keeps each finding with its fix and the test or run that covers 
      - A spare ``buf_2`` repeats the far part of any patch net whose loads lie more than 500 um from its
        driver: one on CHIP_INVERT's net, 444 um from the register and 553 um from the XOR2.
      - the sign-off's electrical check on the ECO
+   * - L1
+     - The plan's configuration takes its design and bench from the patched copy, but no bench, model or test
+       change existed: the frozen benches expect VERSION 0x0002 and a CHIP_AID mask of 0x0001_FFFF, no test set
+       CHIP_INVERT, and the model had no polarity, so the ECO's bench, mutant and power checks could not run
+       and mutants of the XOR, the hold select and the read term would survive. ``make signoff`` ran release
+       1.3's configuration alone.
+     - serious
+     - A testbench patch written from the interface page by another author than the RTL patch's, with a new
+       run ``chip_polarity`` and the frozen tests brought to VERSION 0x0003 and the new mask; a model patch
+       with the polarity; ``eco/design.json`` with eleven runs; ``make signoff`` runs the ECO's sign-off, its
+       checks and views after release 1.3's.
+     - the ECO's bench and mutants in ``xpdr-eco2``; ``make eco-bench-variants``; planted fault
+       ``eco_polarity_ignored``
+   * - L2
+     - The routing session ended with 38 markers, all between a branch and the held copy of its own old wire,
+       and nothing between the splice and the sign-off read a marker, so a real short to a neighbour would have
+       passed the stage.
+     - minor
+     - After the splice, with every net whole again, the router's checker runs over the changed nets' area and
+       the stage fails on any marker. Holding the old wire as the net's own special wiring was tried first and
+       left the anchor pins without access.
+     - the splice's check, seen to fail on a copy of the new paths with one via moved 0.24 um; the sign-off's
+       routing and DRC checks
+   * - L3
+     - A reused value came from the equal net whose driver was nearest, with no bound on the branch: ``_01787_``
+       (``inv_1``, 6 loads) got a 373 um branch and ``net7804`` (``inv_1``, 8 loads) one of 343 um, about
+       60 fF more on each, 0.27 to 0.30 ns slower on their 13 existing loads.
+     - minor
+     - The equal net that passes nearest to the spare by its nearest pin is taken, and a net that still passes
+       more than 200 um away reaches the spare through a tap on the nearest free ``buf_2``. The stage records
+       each reused net's distance.
+     - the reach lines of the ECO's record; the sign-off's slack
+   * - L4
+     - The rerouted-net bound is an upper bound, and the frozen layers hold Metal5 and above only, so a splice
+       that rewrote the Metal1 to Metal4 wire of untouched nets would have passed every check.
+     - minor
+     - ``check-eco-nets`` compares the two DEFs net by net and fails unless the nets that differ are exactly
+       those that the stage cut back or routed.
+     - ``make check-eco-nets`` and ``make check-eco-nets-fails`` (one segment of an untouched net dropped)
+   * - L5
+     - The integration notes still said that spare flops are tied and off the chains; chain 6 grows by one flop
+       after CHIP_RATE bit 24; every leaf of the ranging page's subtree now drives 8 sinks; the notes did not
+       name release 1.4's views.
+     - minor
+     - The integration notes give release 1.4's chain lengths and CHIP_INVERT's place, the used spares and the
+       full subtree, and name the views of 1.4.
+     - :doc:`integration`; the views of release 1.4 built and checked by ``make signoff``
+   * - L6
+     - ``check-eco-scope`` stopped on the first line of release 1.4's record that it did not know, and given
+       only the pin lines it reported the used spares' inputs as moved off their tie nets.
+     - minor
+     - The check reads the record's kinds, and the stage lists every pin of a used spare that changes net.
+     - ``make check-eco-scope`` and ``make check-eco-scope-fails``

@@ -24,12 +24,57 @@ views carry the latencies that the chip's clock tree has to allow for (Views bel
 Spare cells
 -----------
 
-Islands of spare cells are spread over the block for metal-only fixes of tens of cells. A later ECO finds them
-by query (``spare_*``) and connects them in the metal layers only; their places are fixed and no stage of the
-flow removes or moves them. Their flops have tied clock pins and are on no scan chain, so they add no clock
-load and no chain length. The table below is written by ``make spares-table`` from the routed DEF.
+Islands of spare cells are spread over the block for metal-only fixes of tens of cells. An ECO finds them by
+query (``spare_*``) and connects them in the metal layers only; their places are fixed and no stage of the
+flow removes or moves them. A free spare flop has its clock pin tied and is on no scan chain, so it adds no
+clock load and no chain length. The table below is written by ``make spares-table`` from release 1.3's
+routed DEF, with every spare free.
 
 .. include:: spares_table.rst
+
+Release 1.4 wires twelve of the 1,037 spares into the function (the ECO stage's list of used spares, runs 45
+to 47). The other 1,025 stay free: 1.32% of the cell area, and every register within 139.8 um of an island
+with free cells of every kind but the ones used below.
+
+.. list-table:: Spares used by release 1.4
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - serves as
+   * - ``spare_53_flop0``
+     - ``sg13g2_sdfrbpq_1``
+     - the CHIP_INVERT register, clocked, reset by the core reset and on scan chain 6
+   * - ``spare_53_mux0``
+     - ``sg13g2_mux2_1``
+     - CHIP_INVERT's hold multiplexer
+   * - ``spare_47_nor0``
+     - ``sg13g2_nor2_1``
+     - the multiplexer's select
+   * - ``spare_47_nand1``, ``spare_47_inv1``, ``spare_47_aoi0``, ``spare_47_inv0``
+     - NAND2, INV, A21OI, INV
+     - CHIP_AID bit 17 into the core bridge's read result
+   * - ``spare_46_nand1``
+     - ``sg13g2_nand2_1``
+     - VERSION bit 16
+   * - ``spare_26_xor0``
+     - ``sg13g2_xor2_1``
+     - the polarity at ``mod_range_chip``'s register
+   * - ``spare_39_buf0``
+     - ``sg13g2_buf_2``
+     - repeater on CHIP_INVERT's long net
+   * - ``spare_34_buf0``, ``spare_38_buf0``
+     - ``sg13g2_buf_2``
+     - taps on two reused nets that pass more than 200 um from their spare
+
+Scan chains at release 1.4. The CHIP_INVERT register sits on chain 6 after CHIP_RATE bit 24 and before
+RATIO_DEN bit 12, so chain 6 holds 1,097 flops (1,096 at release 1.3), and the patterns of release 1.3 shift
+one bit later on that chain from that point on. The other chains keep their lengths: chains 1 to 5 hold
+1,096 flops, chain 0 1,097 and chain 7 (``axi_clk``) 371, 8,045 in all.
+
+Clock tree at release 1.4. Every leaf of the ranging page's subtree now drives 8 sinks, the fanout limit, so
+the next register added on that page by metal alone needs a tap through an island's ``buf_2``, which is a new
+cell of the clock tree and needs its own exception in a frozen comparison.
 
 Ports
 -----
@@ -149,7 +194,10 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed database into ``build/views``, and ``make
-check-views`` reads each back; ``make signoff`` does both. Releases 1.2 and 1.3 change no port, pin or pin
+check-views`` reads each back; ``make signoff`` does both. Release 1.4's views are built the same way from the
+ECO's layout in ``build/eco`` into ``build/eco/views``, with the timing of its own sign-off, and checked
+alike. Release 1.4 changes only metal and via masks Metal1 to Metal4 and Via1 to Via3 (Masks below), so its
+abstract equals release 1.3's. Releases 1.2 and 1.3 change no port, pin or pin
 place of release 1.1, so a chip built around an earlier abstract takes release 1.3's without change, but
 the clock latencies below changed with the clock network. The views were built and checked in runs 39 and 41.
 

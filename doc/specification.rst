@@ -668,7 +668,8 @@ sweeping keeps only the candidates that it proves equal. The smallest proved for
      - ``buf_2``
      - repeater halfway to the XOR2
 
-That is one flop, eight logic cells and one repeater, ten spares in all.
+That is one flop, eight logic cells and one repeater, and two taps on reused nets (below) bring the ECO to
+twelve spares in seven islands.
 
 Spares, clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -676,8 +677,13 @@ Spares, clock, reset and scan
 The ECO stage (``flow/eco_spares.tcl``) reads ``build/flow/final.odb`` and finds every object by query.
 Each patch cell goes to the median place of the nets and cells that it joins, and the cell whose nearest
 free spare of its kind lies closest takes it; the others settle again around it. A spare more than 200 um
-from its place stops the stage. A routed value is taken from the nearest of its equal nets (buffered copies
-of one signal) whose driver has room under the fanout limit of 8.
+from its place stops the stage. A routed value is taken from the one of its equal nets (buffered copies of
+one signal) that passes nearest to the spare, by its nearest pin, among those whose driver has room under the
+fanout limit of 8. Where even that net passes more than 200 um away, the long branch would load a driver
+sized for its own few loads (an ``inv_1`` with 6 loads would see about 100 fF instead of 37), so the value
+reaches the spare through a tap: the free ``buf_2`` nearest to the net's nearest pin. Two of the reused
+values need one (the decode of word 0x0101 for the read term, 373 um away, and a select input of the hold
+multiplexer, 344 um away), and the stage records each reused net's distance.
 
 The new register's clock pin must join a leaf of the ranging page's subtree with room under the fanout limit.
 CODE_T2B's own leaf already drives 8 registers, and of the subtree's 11 leaves only one has room: the leaf of
@@ -723,9 +729,15 @@ net, so that the new branch ends on the old wire. ``flow/eco_splice.tcl`` then j
 to the kept wires in the patched database and writes the ECO's final database, DEF, netlist and parasitics
 as the flow's finishing stage does, with no fill step, since fill is a base layer.
 
-Rerouted nets. The patch's cells have 22 input pins and 10 outputs, the five islands in use hold five tie
-nets each, and the three changed registers leave their old data nets, so at most 22 + 10 + 25 + 3 = 60 nets
-change. The sign-off's ``nets_rerouted`` goal is that bound.
+Rerouted nets. The twelve used cells have 24 input pins and 12 outputs, the seven islands in use hold five tie
+nets each, and the three changed registers leave their old data nets, so at most 24 + 12 + 35 + 3 = 74 nets
+change. The sign-off's ``nets_rerouted`` goal is that bound. ``make check-eco-nets`` compares the two DEFs
+net by net and fails unless the nets whose connections or wires differ are exactly those that the stage cut
+back or routed.
+
+Checking the splice. The routing session holds the kept wires on nets of their own, so its own markers
+between a branch and its old wire say nothing of the spliced layout. The splice therefore runs the router's
+checker over the changed nets' area once every net is whole again, and fails on any marker.
 
 Masks. The new wires use Metal1 to Metal4 and Via1 to Via3, so at most seven masks change. The project's
 GDS comparison (``checks/mask_diff.py``) compares release 1.3's and release 1.4's GDS layer by layer, writes

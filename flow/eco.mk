@@ -105,6 +105,20 @@ check-eco-scope-fails:
 	sed '0,/\.D([^)]*)/s//.D(eco_bad_net)/' $(ECO_BUILD)/final.v > $(ECO_BUILD)/scope_bad/final.v
 	checks/expect_miss eco_start_pins_moved $(ECO_SCOPE) --eco $(ECO_BUILD)/scope_bad/final.v
 
+# The nets whose connections or wires differ from release 1.3's DEF are exactly those that the stage cut back or
+# routed. The bad input drops one segment of an untouched net.
+ECO_NETS = $(PYTHON) checks/eco_nets.py --start build/flow/final.def --changes $(ECO_BUILD)/eco_changes.txt
+
+.PHONY: check-eco-nets check-eco-nets-fails
+check-eco-nets:
+	$(ECO_NETS) --eco $(ECO_BUILD)/final.def
+
+check-eco-nets-fails:
+	mkdir -p $(ECO_BUILD)/nets_bad
+	$(PYTHON) checks/bad_inputs.py drop-segment $(ECO_BUILD)/final.def $(ECO_BUILD)/nets_bad/final.def
+	checks/expect_miss eco_nets_unexpected $(ECO_NETS) --eco $(ECO_BUILD)/nets_bad/final.def
+	rm -f $(ECO_BUILD)/nets_bad/final.def
+
 # The project's checks on the ECO's layout, with the used spares as functional cells, and the masks that
 # changed against release 1.3's GDS
 ECO_CHECKS = ROUTED_NETLIST=$(ECO_BUILD)/final.v SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt \
@@ -120,11 +134,11 @@ eco-check-scan-shift:
 	$(MAKE) --no-print-directory check-scan-shift $(ECO_CHECKS)
 
 eco-checks: $(ECO_BUILD)/final.gds
-	$(MAKE) --no-print-directory checks check-masks check-eco-scope $(ECO_CHECKS)
+	$(MAKE) --no-print-directory checks check-masks check-eco-scope check-eco-nets $(ECO_CHECKS)
 
 eco-checks-fails: $(ECO_BUILD)/final.gds eco-patch-fails
 	$(MAKE) --no-print-directory check-scan-shift-fails check-gating-fails check-spares-fails check-masks-fails \
-	  check-eco-scope-fails $(ECO_CHECKS)
+	  check-eco-scope-fails check-eco-nets-fails $(ECO_CHECKS)
 
 # Picture of the ECO's layout with the used spares and the router's new segments marked, for the README and
 # the release page

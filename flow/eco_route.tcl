@@ -50,20 +50,25 @@ proc hold_wire {net {holder {}} {left_out {}}} {
   return $count
 }
 
-# The segment of a wire on Metal2 to Metal4 nearest to a place
+# The segment of a wire on Metal2 to Metal4 nearest to a place, as the router drew it: a two-point path, its
+# centre line widened by half the wire's width on every side. Patches of metal are left out.
 proc nearest_segment {wire x y} {
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin $wire
   set best {}
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} { continue }
-    set layer [[$shape getTechLayer] getName]
-    if {$layer ni {Metal2 Metal3 Metal4}} { continue }
-    set dx [expr {max(0, max([$shape xMin] - $x, $x - [$shape xMax]))}]
-    set dy [expr {max(0, max([$shape yMin] - $y, $y - [$shape yMax]))}]
+  foreach path [wire_paths $wire] {
+    set ops [lindex $path 0]
+    if {[llength $ops] != 3 || [lindex $ops 1 0] ne "point" || [lindex $ops 2 0] ne "point"} { continue }
+    set layer [lindex $ops 0 1]
+    if {[$layer getName] ni {Metal2 Metal3 Metal4}} { continue }
+    lassign [lindex $ops 1] - x1 y1
+    lassign [lindex $ops 2] - x2 y2
+    if {$x1 == $x2 && $y1 == $y2} { continue }
+    set half [expr {[$layer getWidth] / 2}]
+    set box [list [$layer getName] [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+      [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+    set dx [expr {max(0, max([lindex $box 1] - $x, $x - [lindex $box 3]))}]
+    set dy [expr {max(0, max([lindex $box 2] - $y, $y - [lindex $box 4]))}]
     if {$best eq {} || $dx + $dy < $best_distance} {
-      set best [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      set best $box
       set best_distance [expr {$dx + $dy}]
     }
   }

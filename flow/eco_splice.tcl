@@ -18,6 +18,7 @@ proc eco_path {net_name ops} { dict lappend ::new_paths $net_name $ops }
 source $::env(ECO_BUILD)/eco_route_paths.tcl
 
 set spliced 0
+set splits 0
 dict for {net_name paths} $new_paths {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} { error "eco splice: no net $net_name" }
@@ -44,9 +45,10 @@ dict for {net_name paths} $new_paths {
     lappend kept [list $path_ops {}]
   }
   encode_paths $net $kept
+  incr splits [split_segments $net]
   incr spliced [llength $paths]
 }
-puts "eco splice: $spliced new paths on [dict size $new_paths] nets"
+puts "eco splice: $spliced new paths on [dict size $new_paths] nets, kept segments split at $splits junctions"
 
 # The router's checker over the changed nets' area, with every net as it now is: the routing session holds the
 # kept wires on other nets and cannot see what the splice joins

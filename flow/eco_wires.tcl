@@ -200,3 +200,78 @@ proc pins_served {net paths} {
   }
   return [expr {$served + [llength [$net getBTerms]]}]
 }
+
+# A branch that starts in the middle of a kept segment, or on its end extension, joins it only in the geometry.
+# Extraction follows the wire's vertices, so each two-point segment is split at every point of another path of
+# the net that lies inside it, and drawn out to a point on its extension, which stays within its metal.
+# Returns the number of joints made.
+proc split_segments {net} {
+  set paths [wire_paths [$net getWire]]
+  set points {}
+  foreach path $paths {
+    foreach box [lindex $path 1] {
+      lassign $box layer x0 y0 x1 y1
+      lappend points [list $layer $x0 $y0] [list $layer $x1 $y1]
+    }
+  }
+  set points [lsort -unique $points]
+  set result {}
+  set splits 0
+  foreach path $paths {
+    set ops [lindex $path 0]
+    if {[llength $ops] != 3 || [lindex $ops 1 0] ne "point" || [lindex $ops 2 0] ne "point"} {
+      lappend result $path
+      continue
+    }
+    lassign [lindex $ops 1] - x1 y1
+    lassign [lindex $ops 2] - x2 y2
+    set layer [[lindex $ops 0 1] getName]
+    set cuts {}
+    set extended 0
+    set reach [expr {[[lindex $ops 0 1] getWidth] / 2}]
+    foreach point $points {
+      lassign $point other x y
+      if {$other ne $layer} { continue }
+      if {$x1 == $x2 && $x == $x1 && $y > min($y1, $y2) && $y < max($y1, $y2)} { lappend cuts $y }
+      if {$y1 == $y2 && $y == $y1 && $x > min($x1, $x2) && $x < max($x1, $x2)} { lappend cuts $x }
+      # A point on the segment's end extension: the segment is drawn out to it
+      if {$x1 == $x2 && $x == $x1 && $y != $y1 && $y != $y2 && $y > min($y1, $y2) - $reach && $y < max($y1, $y2) + $reach && ($y < min($y1, $y2) || $y > max($y1, $y2))} {
+        if {abs($y - $y1) < abs($y - $y2)} { set y1 $y } else { set y2 $y }
+        incr extended
+      }
+      if {$y1 == $y2 && $y == $y1 && $x != $x1 && $x != $x2 && $x > min($x1, $x2) - $reach && $x < max($x1, $x2) + $reach && ($x < min($x1, $x2) || $x > max($x1, $x2))} {
+        if {abs($x - $x1) < abs($x - $x2)} { set x1 $x } else { set x2 $x }
+        incr extended
+      }
+    }
+    if {$extended > 0} { set ops [list [lindex $ops 0] [list point $x1 $y1] [list point $x2 $y2]] }
+    if {[llength $cuts] == 0 && $extended > 0} {
+      lappend result [list $ops {}]
+      incr splits $extended
+      continue
+    }
+    if {[llength $cuts] == 0} {
+      lappend result $path
+      continue
+    }
+    if {$x1 == $x2} {
+      set stops [concat $y1 [lsort -integer -unique $cuts] $y2]
+      if {$y1 > $y2} { set stops [concat $y1 [lsort -integer -decreasing -unique $cuts] $y2] }
+    } else {
+      set stops [concat $x1 [lsort -integer -unique $cuts] $x2]
+      if {$x1 > $x2} { set stops [concat $x1 [lsort -integer -decreasing -unique $cuts] $x2] }
+    }
+    for {set i 0} {$i < [llength $stops] - 1} {incr i} {
+      set a [lindex $stops $i]
+      set b [lindex $stops [expr {$i + 1}]]
+      if {$x1 == $x2} {
+        lappend result [list [list [lindex $ops 0] [list point $x1 $a] [list point $x1 $b]] {}]
+      } else {
+        lappend result [list [list [lindex $ops 0] [list point $a $y1] [list point $b $y1]] {}]
+      }
+    }
+    incr splits [llength $cuts]
+  }
+  if {$splits > 0} { encode_paths $net $result }
+  return $splits
+}
