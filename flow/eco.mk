@@ -6,7 +6,8 @@
 ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(wildcard eco/*.patch)
-ECO_FROZEN := $(RTL) $(wildcard tb/*) $(shell find tests/cases -type f | sort)
+ECO_FROZEN := $(RTL) $(wildcard tb/*) $(shell find tests/cases -type f | sort) \
+  $(shell find model -name '*.py' -not -path '*/__pycache__/*' | sort)
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 
 .PHONY: eco-src eco-bench
@@ -16,13 +17,38 @@ eco-src:
 	@if [ -z "$(ECO_PATCHES)" ]; then echo "eco: no patch in eco/, so there is no ECO to build"; exit 1; fi
 	@if $(STAMP) check $(ECO_SRC)/inputs.sha $(ECO_FROZEN) $(ECO_PATCHES); then echo "eco sources: current"; else \
 	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests && \
-	  cp -r rtl tb $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/ && \
+	  cp -r rtl tb model $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/ && \
+	  find $(ECO_SRC)/model -name __pycache__ -prune -exec rm -rf {} + && \
 	  for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --quiet --forward < $$patch || exit 1; done && \
 	  $(STAMP) write $(ECO_SRC)/inputs.sha $(ECO_FROZEN) $(ECO_PATCHES); fi
 
 # The patched bench, every run, from the copy
 eco-bench: eco-src
 	BENCH_BUILD=$(ECO_BUILD)/bench BENCH_DESIGN=eco/design.json tests/run_bench.sh
+
+# The patched model's tests, on the copy
+.PHONY: eco-model-test
+eco-model-test: eco-src
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model/tests
+
+# Wrong versions of the patched RTL (eco/variants/*.patch, each applied to its own copy of the patched sources):
+# the chip_polarity run must build, run and fail on every one of them
+ECO_VARIANTS := $(wildcard eco/variants/*.patch)
+
+.PHONY: eco-bench-variants
+eco-bench-variants: eco-src
+	@if [ -z "$(ECO_VARIANTS)" ]; then echo "eco: no variant in eco/variants/"; exit 1; fi
+	@status=0; for variant in $(ECO_VARIANTS); do \
+	  name=$$(basename $$variant .patch); copy=$(ECO_BUILD)/variants/$$name; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $$copy/ && \
+	  if ! patch -d $$copy -p1 --quiet --forward < $$variant; then echo "$$name: patch does not apply"; status=1; continue; fi; \
+	  sed 's#"build/eco/src/#"'$$copy'/#' eco/design.json > $$copy/design.json; \
+	  BENCH_BUILD=$$copy/bench BENCH_DESIGN=$$copy/design.json tests/run_bench.sh chip_polarity > $$copy/bench.txt 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q '^BENCH FAIL$$' $$copy/bench/chip_polarity.log; then \
+	    echo "$$name: caught, $$(grep -c '%Error' $$copy/bench/chip_polarity.log) failed checks"; \
+	    grep -m 3 '%Error' $$copy/bench/chip_polarity.log | sed 's/^/    /'; \
+	  else echo "$$name: NOT caught (see $$copy/bench.txt)"; status=1; fi; \
+	done; exit $$status
 
 # Synthesis of the patched RTL with the frozen script and constraints
 ECO_SYNTH := $(ECO_BUILD)/synth

@@ -20,3 +20,12 @@ needs = ["build/flow/final.odb", "build/flow/final.v", "build/flow/scan_chains.t
 command = "make eco-check-scan-shift"
 says = "scan_shift: FAIL"
 release = true
+
+# L1: the RTL patch without the inversion at the port's register, so only the register and its read-back
+# change; the chip polarity run must catch it
+[[fault]]
+name = "eco_polarity_ignored"
+patch = "tests/faults/eco_polarity_ignored.patch"
+build = "make eco-src"
+fails = "bench:run/test=chip_polarity"
+release = true
