@@ -780,7 +780,8 @@ logic is reused wherever it already computes the value. Release 1.2's patch held
 the bus side), 16 new registers, the enables of two clock gates (the bridge's event gate and the bus side's
 register gate), 160 logic cells, and loads on 192 nets of the routed design.
 
-The ECO stage (``flow/eco.tcl``) reads ``build/flow/final.odb`` and runs the patch as database edits by name.
+Release 1.2's ECO stage (``flow/eco.tcl`` at that release's commit, 4ca7b22; release 1.4's metal-only
+stage replaced it) reads ``build/flow/final.odb`` and runs the patch as database edits by name.
 It disconnects the data pins of the changed registers and the enables of the two gates, connects the copied
 cones, and sweeps the cells whose outputs then load nothing (in release 1.2 the old read multiplexer bits
 and their buffers and diodes, 84 cells). A net whose pins changed loses its wires.

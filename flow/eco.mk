@@ -36,20 +36,27 @@ eco-model-test: eco-src
 ECO_VARIANTS := $(wildcard eco/variants/*.patch)
 
 .PHONY: eco-bench-variants
-eco-bench-variants: eco-src
+ECO_VARIANT_NAMES := release_1_3_rtl $(basename $(notdir $(ECO_VARIANTS)))
+ECO_VERDICTS := $(foreach name,$(ECO_VARIANT_NAMES),$(ECO_BUILD)/variants/$(name)/verdict.txt)
+eco-bench-variants: $(ECO_VERDICTS)
 	@if [ -z "$(ECO_VARIANTS)" ]; then echo "eco: no variant in eco/variants/"; exit 1; fi
-	@status=0; for variant in $(ECO_VARIANTS); do \
-	  name=$$(basename $$variant .patch); copy=$(ECO_BUILD)/variants/$$name; \
-	  rm -rf $$copy && mkdir -p $$copy && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $$copy/ && \
-	  if ! patch -d $$copy -p1 --quiet --forward < $$variant; then echo "$$name: patch does not apply"; status=1; continue; fi; \
-	  sed 's#"build/eco/src/#"'$$copy'/#' eco/design.json > $$copy/design.json; \
-	  BENCH_BUILD=$$copy/bench BENCH_DESIGN=$$copy/design.json tests/run_bench.sh chip_polarity > $$copy/bench.txt 2>&1; \
-	  if [ $$? -ne 0 ] && grep -q '^BENCH FAIL$$' $$copy/bench/chip_polarity.log; then \
-	    echo "$$name: caught, $$(grep -c '%Error' $$copy/bench/chip_polarity.log) failed checks"; \
-	    grep -m 3 '%Error' $$copy/bench/chip_polarity.log | sed 's/^/    /'; \
-	  else echo "$$name: NOT caught (see $$copy/bench.txt)"; status=1; fi; \
-	done; exit $$status
+	@cat $(ECO_VERDICTS); status=0; \
+	for verdict in $(ECO_VERDICTS); do grep -q ': caught,' $$verdict || status=1; done; exit $$status
 
+# One wrong version in its own copy, so that make -j runs several side by side. release_1_3_rtl is the patched
+# testbench on release 1.3's RTL, which lacks the change. The verdict says caught only when the run built, ran
+# and ended in BENCH FAIL; a copy that does not build or a patch that does not apply is not caught.
+$(ECO_BUILD)/variants/%/verdict.txt: eco-src
+	@copy=$(ECO_BUILD)/variants/$*; rm -rf $$copy && mkdir -p $$copy && cp -r $(ECO_SRC)/tb $$copy/ && \
+	if [ $* = release_1_3_rtl ]; then cp -r rtl $$copy/; \
+	else cp -r $(ECO_SRC)/rtl $$copy/ && patch -d $$copy -p1 --quiet --forward < eco/variants/$*.patch; fi \
+	  || { echo "$*: NOT caught, the patch does not apply" > $$copy/verdict.txt; exit 0; }; \
+	sed 's#"build/eco/src/#"'$$copy'/#' eco/design.json > $$copy/design.json; \
+	BENCH_BUILD=$$copy/bench BENCH_DESIGN=$$copy/design.json tests/run_bench.sh chip_polarity > $$copy/bench.txt 2>&1; \
+	if [ $$? -ne 0 ] && grep -q '^BENCH FAIL$$' $$copy/bench/chip_polarity.log; then \
+	  { echo "$*: caught, $$(grep -c '%Error' $$copy/bench/chip_polarity.log) failed checks"; \
+	    grep -m 3 '%Error' $$copy/bench/chip_polarity.log | sed 's/^/    /'; } > $$copy/verdict.txt; \
+	else echo "$*: NOT caught (see $$copy/bench.txt)" > $$copy/verdict.txt; fi
 # Synthesis of the patched RTL with the frozen script and constraints
 ECO_SYNTH := $(ECO_BUILD)/synth
 
