@@ -15,7 +15,7 @@ patch and the interface page, and the ECO's first trials through its scripts, ne
 come from a review of release 1.2 and of the plan of release 1.3 (folding the ECO into the sources, a
 planned clock network, spare cells), which read the records and ran nothing. I1 to I7 come from a review of
 the clock network's plan (:doc:`specification`, Clocks) against its budgets and between its parts, which
-read the plan, the library, the scripts and the trial layouts 13f and spares_dev (runs/37_clock_trials.rst)
+read the plan, the library, the scripts and the trial layouts 13f and spares_dev (the run record "Run 37: trials of the planned clock network")
 and ran no flow. J1, J2 and K1 to K4 come from a review of release 1.3 and of the plan of release 1.4 (a
 metal-only ECO on the spare cells), which read the records and scripts and ran no flow. L rows come from a
 review of the specification's ECO plan of release 1.4 (ECO flow) against its budgets and between its parts,

@@ -3,6 +3,129 @@ Releases
 
 Releases are named by their commit, since the history carries no tags.
 
+Release 1.4
+-----------
+
+Release 1.4 is the block ``xpdr`` at commit 30fcbf0, a metal-only ECO on release 1.3's routed database. It
+adds CHIP_AID.CHIP_INVERT, which selects the polarity of the regenerated ranging chip at the data input of
+``mod_range_chip``'s register, and moves VERSION's map version to 0x0003 (interface page, Chip polarity).
+``rtl/``, ``tb/``, ``tests/cases/`` and ``constraints/`` are release 1.3's, and ``make`` rebuilds release
+1.3's routed DEF byte for byte (md5 ``18d70fcc...``). The RTL, testbench and model changes are patches in
+``eco/`` that ``make eco-src`` applies to a copy; the configuration is ``signoff/xpdr_eco2.toml`` (run name
+``xpdr-eco2``). The specification's ECO flow section gives the plan, and the design review's rows J1, J2, K1
+to K4 and L1 to L6 the findings that shaped it.
+
+What changed: ten spares carry the function (one scan flop, a MUX2 and a NOR2 for the register, NAND2, INV,
+A21OI and INV for the read term, a NAND2 for VERSION, an XOR2 at the port's register), one ``buf_2``
+repeats CHIP_INVERT's 1,000 um net, and two more ``buf_2`` tap reused nets that pass more than 200 um from
+their spare: twelve spares in seven islands (integration notes, Spare cells). No cell was added, removed,
+moved or resized. 36 nets got new wire: 34 routed in a session of their own with every other net held, two
+cut back to nothing. Seven masks changed, Metal1 to Metal4 and Via1 to Via3 (integration notes, Masks).
+
+Record run 45 (commit f531fa9, the sources of 30fcbf0 without the record's figures and the faults' first
+lines) ended in SIGNOFF PASS with 30 checks. From clean checkouts of 30fcbf0 with empty build and home
+folders, ``make signoff`` (run 49) ended in SIGNOFF PASS for both configurations (``xpdr`` 30 checks,
+``xpdr-eco2`` 31 checks) with every project check and the views of both releases passing, and ``signoff run
+signoff/xpdr_eco2.toml --release`` (run 50) in SIGNOFF PASS with 32 checks, the three planted faults of the
+ECO's review caught. Before them, ``make signoff`` at eb9a5f6 (run 46) passed alike; the release run of
+eb9a5f6 (run 47) refused the three fault patches for lacking the line that names them as deliberate test
+bugs, which 30fcbf0 adds; and the first release run of 30fcbf0 (run 48) was cut off when its machine
+stopped. Run 51 saw the ``chip_polarity`` run fail on release 1.3's RTL and on six wrong versions of the
+patched RTL. The run records "Runs 45 to 51: release 1.4" and "Run 44: trials of the metal-only ECO" give
+these runs and the path to the stage: the patch's first comparison, the routing session's four trials, and
+the fixes after the plan's review.
+
+.. image:: xpdr_eco2_layout.png
+   :width: 640
+   :alt: routed layout of release 1.4 with the used spares and the new wires marked
+
+The picture is release 1.4's routed layout (``make eco-picture``, the layout of runs 45 to 50): the SRAMs
+framed in blue, the twelve used spares in green and the router's new segments in red, from the register
+block in the north-west to the ranging unit's port register in the middle of the die.
+
+Figures
+~~~~~~~
+
+.. list-table:: Release 1.3 and release 1.4
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (run 38)
+     - release 1.4 (runs 45, 49 and 50)
+   * - cells added, removed, moved, resized
+     - (base layout)
+     - 0, 0, 0, 0 (the sign-off's frozen figures)
+   * - nets with new wire
+     - (base layout)
+     - 36 (goal at most 74); ``check-eco-nets``: exactly those that the stage cut back or routed
+   * - changed masks
+     - (base layout)
+     - 7: Metal1 (1.3 um2), Metal2 (131 um2), Metal3 (243 um2), Metal4 (238 um2), Via1, Via2, Via3;
+       Metal5, Via4, TopVia1 and TopMetal1 equal
+   * - spares used
+     - none of 1,037
+     - 12 in 7 islands; the free 1,025 are 1.32% of the cell area, farthest register 139.8 um
+   * - worst setup slack, slow corner
+     - +0.411 ns
+     - +0.411 ns (the same path, ``tc_ready`` into the FIFO's output register)
+   * - worst hold slack, fast corner
+     - +0.049 ns
+     - +0.049 ns (the same path)
+   * - workload power, typical (goal 47.0 mW)
+     - 46.21 mW
+     - 46.21 mW
+   * - clock buffers and inverters (goal 7.0 mW)
+     - 6.92 mW, 1,323 cells
+     - 6.92 mW, 1,323 cells (``check-clock-power`` in run 49)
+   * - mean register arrival, slow (goal 1.8 ns)
+     - 1.736 / 1.597 ns; sign-off 1.799 / 1.596 ns
+     - 1.736 / 1.597 ns; sign-off 1.7992 / 1.5963 ns
+   * - clock slew at register pins
+     - 126.7 ps
+     - 126.7 ps
+   * - IR drop, 100 um feed
+     - 0.095%
+     - 0.095%
+   * - DRC, LVS, antennas
+     - clean
+     - clean (the sign-off's main deck, LVS and antenna check)
+   * - bench, coverage
+     - 10 runs; 98.7% lines, 96.9% branches
+     - 11 runs with ``chip_polarity`` pass on the RTL and both netlists; coverage passes
+   * - mutants
+     - 30 of 30, 18 of 20 (survivors 91 and 108, proved)
+     - the same, drawn over the patched copy: only 91 and 108 survive
+   * - scan
+     - 8 chains, 8,044 flops
+     - 8 chains, 8,045 flops (chain 6 one longer), the 60 free spare flops off the chains
+
+Run 45's worst setup and hold path of each mode and corner are listed in ``runs/`` beside its record
+(``45_worst_paths.txt``); each is the same path as release 1.3's (run 38), with the same slack to 0.1 ps.
+
+The two mean-arrival figures count different things (J2). The project's check reads the flow's own clock
+report: the mean arrival over the 7,679 flip-flop clock pins of ``core_clk`` in the layout tool's timer, on
+the layout tool's extraction with the slow corner's capacitance scaled by 1.12. The sign-off's figure is its
+own mean clock arrival at the registers, on its own extraction and timer. Both read the same constraints
+(the clock port's driving cell and the 5% derates). We have not split the 63 ps between the two extractions,
+the two timers and the sets of sinks; the ECO moved the sign-off's figure by 0.1 ps and the flow's by none.
+
+What was not run or is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The sign-off's latency for ``core_clk`` stays 0.8 ps inside the 1.8 ns goal (J2); the clock buffers stay
+  0.08 mW inside 7.0 mW.
+* J1 stands: the worst setup path carries a hold cell, and a metal-only release cannot change it.
+* Every leaf of the ranging page's subtree now drives 8 sinks, so the next register on that page needs a
+  clock tap, a new clock-tree cell (integration notes).
+* The testbench's wrong-RTL variants and release 1.3's RTL under the patched bench (``make
+  eco-bench-variants``) each build their own bench, about 15 minutes each; they are not part of ``make
+  signoff`` or CI. Run 51 (commit 47ba908) saw all seven caught.
+* The kept segments of a net that gained a branch were split where the branch joins them (13 joints), which
+  changes their encoding in the DEF but not their shapes; the frozen comparison of the held layers passes.
+* The extra DRC rules, the density check, the stricter antenna deck and the IR drop at the 200 um feed
+  were not run on release 1.4.
+* Release 1.3's open items stand.
+
 Release 1.3
 -----------
 

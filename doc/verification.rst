@@ -553,3 +553,62 @@ Two cases are thin. After the core reset no word is pushed, because a word costs
 absence of an event until a threshold is written again is checked for 2,000 clocks only. No push is made
 with LEVEL_THRESH = 0, and the run reaches a level of 3 at most, so the thresholds of 0, 257 and 258 are tested
 on the model only (``model/tests/test_tc_level.py``), not on the RTL.
+
+Chip polarity run (release 1.4)
+-------------------------------
+
+The ``chip_polarity`` run belongs to release 1.4's patched testbench (``eco/tb.patch``) and runs in the ECO's
+configuration only, as the eleventh run of ``eco/design.json``. It is written from the interface page's
+CHIP_AID and VERSION rows and tests, from the ports:
+
+* VERSION 0x0003, CHIP_AID bit 17's reset value and read-back, and byte strobe 2, under which bits 16 and 17
+  are written together while the aiding coefficient keeps its own bytes;
+* the port's polarity with the code at rest, under both votes;
+* a CHIP_AID write while CTRL.RANGE_EN is clear: the port holds, and loads the held chip in the new polarity
+  at the unit's first edge;
+* writes that take effect at each offset around the sample edge of a chip step: at edge N the port loads the
+  chip of the registers before N in the polarity before N;
+* standby with CHIP_INVERT set, with the code at rest and running: the port holds while the root gate is
+  closed;
+* the core reset alone in the middle of register traffic, once with the port high, with a CHIP_AID read and
+  write presented in the first AXI cycle after it ends: the bit clears and the port gives the voted chip;
+* the AXI reset alone in the middle of register traffic, with a CHIP_AID read presented in the first cycle
+  after it: the bit stays;
+* the code running clock by clock against a reference run with CHIP_INVERT clear, then inverted, through an
+  AXI reset and a standby.
+
+The frozen runs of release 1.3 read VERSION 0x0003 and CHIP_AID's new mask in the patched copy.
+``make eco-bench-variants`` builds the patched bench on release 1.3's RTL, which lacks the change, and on six
+wrong versions of the patched RTL (``eco/variants/``), each in its own copy; a variant counts as caught only
+when its bench built, ran and ended in BENCH FAIL. In run 51 (commit 47ba908) the run failed on all seven:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - failed checks
+     - first failure
+   * - release 1.3's
+     - 72
+     - VERSION read 0x0002 where 0x0003 is expected
+   * - CHIP_INVERT cleared by the AXI reset instead of the core reset
+     - 10
+     - CHIP_AID bit 17 still set after the core reset
+   * - CHIP_AID bit 17 read as 0
+     - 32
+     - CHIP_AID read without bit 17
+   * - the polarity one edge late
+     - 14
+     - the port wrong one edge after RANGE_EN is set again
+   * - CHIP_INVERT written on every CHIP_AID write, whatever byte strobe 2
+     - 8
+     - CHIP_AID bit 17 set by a write with strobes 0011
+   * - the port inverted after its register instead of at its data input
+     - 15
+     - the port changed while RANGE_EN was clear
+   * - VERSION left at 0x0002
+     - 2
+     - VERSION read 0x0002
+
+The variants and the chip_polarity run on the netlists are not part of CI; the sign-off's bench, gate-level
+simulation, coverage and mutants run it in the ECO's configuration (runs 45, 49 and 50).

@@ -5,7 +5,7 @@ Release 1.4 wires the CHIP_INVERT change onto release 1.3's spare cells. These t
 ECO stage, the routing session and the splice on release 1.3's routed database as make rebuilds it (DEF md5
 ``18d70fcc...``), from the sources of commits c22c0ce to 30fd1e8, and judged each layout with the ECO's
 sign-off configuration restricted to the layout, logic and timing checks (``--only``), since the testbench
-patch came later. The bench, mutant and goal figures are those of runs 45 to 47.
+patch came later. The bench, mutant and goal figures are those of runs 45 to 50.
 
 The patch
 ---------
@@ -88,7 +88,7 @@ parasitics check on one net, ``net974`` (the scan enable): its branch began insi
 anchor, and extraction, which follows the wire's vertices, saw it open. Anchors are now two-point segments
 only, and a kept segment is split where a branch joins its middle and drawn out to a branch on its end
 extension (13 joints). That layout (12 spares, 36 nets) passes parasitics, frozen and routing, and is the one
-of runs 45 to 47.
+of runs 45 to 50.
 
 Run times on 8 threads: the patch 10 s, the mapping 3 s, the stage 1 s, the routing session 11 s, the
 splice with its check and extraction 4 s, the GDS 10 s.

@@ -66,3 +66,11 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc_count,cell_
 41_release13_signoff,2026-12-22,aa218e6,sign-off,0.411,0.00,0.049,,0,909648,"release 1.3: make signoff on a clean checkout, SIGNOFF PASS, 30 checks, every project check and the views pass; DEF equal to run 38's",38_43_release_signoff.rst
 42_release13_bars_disk,2026-12-22,aa218e6,sign-off,0.411,0.00,0.049,,0,909648,"release run: 30 checks pass, faults 11 of 15 caught: the disk filled under the fault copies and four unit benches failed to build",38_43_release_signoff.rst
 43_release13_bars,2026-12-22,aa218e6,sign-off,0.411,0.00,0.049,,0,909648,"release 1.3: signoff run signoff/xpdr.toml --release on a clean checkout, SIGNOFF PASS, 31 checks, 15 of 15 faults caught",38_43_release_signoff.rst
+44_eco_trials,2026-12-22,30fd1e8,eco stage,0.411,0.00,0.049,,0,909648,"release 1.4: the ECO's patch, stage, routing session (four trials) and splice on release 1.3's routed database; trial D passed 23 checks of the ECO's configuration with --only, before the bench patch",44_eco_trials.rst
+45_release14_record,2026-12-22,f531fa9,sign-off,0.411,0.00,0.049,,0,909648,"release 1.4: signoff run signoff/xpdr_eco2.toml --record, SIGNOFF PASS, 30 checks; 0 cells added, moved, resized or removed, 36 nets rerouted, 46.212 mW",45_51_release14_signoff.rst
+46_release14_signoff,2026-12-22,eb9a5f6,sign-off,0.411,0.00,0.049,,0,909648,"make signoff on a clean checkout: SIGNOFF PASS for xpdr (30 checks) and xpdr-eco2 (31 checks), every project check and the views of both releases pass",45_51_release14_signoff.rst
+47_release14_bars_faults,2026-12-22,eb9a5f6,sign-off,0.411,0.00,0.049,,0,909648,"release run: 31 checks pass, faults refused all three ECO fault patches, whose first lines did not name them as deliberate test bugs",45_51_release14_signoff.rst
+48_release14_bars_cut,2026-12-22,30fcbf0,none,,,,,,,"release run: cut off when its machine stopped; no verdict",45_51_release14_signoff.rst
+49_release14_signoff,2026-12-22,30fcbf0,sign-off,0.411,0.00,0.049,,0,909648,"release 1.4: make signoff on a clean checkout, SIGNOFF PASS for xpdr (30 checks) and xpdr-eco2 (31 checks), every project check and the views of both releases pass; release 1.3's DEF equal to run 41's, the ECO's DEF equal to run 50's",45_51_release14_signoff.rst
+50_release14_bars,2026-12-22,30fcbf0,sign-off,0.411,0.00,0.049,,0,909648,"release 1.4: signoff run signoff/xpdr_eco2.toml --release on a clean checkout, SIGNOFF PASS, 32 checks, 3 of 3 faults caught",45_51_release14_signoff.rst
+51_eco_variants,2026-12-22,47ba908,bench,,,,,,,"make eco-bench-variants: the chip_polarity run failed on release 1.3's RTL and on all six wrong RTL variants",45_51_release14_signoff.rst
