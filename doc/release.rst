@@ -124,6 +124,9 @@ What was not run or is open
   changes their encoding in the DEF but not their shapes; the frozen comparison of the held layers passes.
 * The extra DRC rules, the density check, the stricter antenna deck and the IR drop at the 200 um feed
   were not run on release 1.4.
+* The review of the ECO plan (rows L1 to L6) read the records of the stage's first build (run 44, trials A to
+  D), so it came after that build, not before it; its fixes were built after it and are in the layout of
+  runs 45 to 50.
 * Release 1.3's open items stand.
 
 Release 1.3
