@@ -59,13 +59,18 @@ ci:
 
 # The whole sign-off from a clean build: the sign-off command; beside it, the power of the standby run's two
 # windows and the IR drop at the sparser chip feed; then the project's own checks on the routed netlist and the
-# hand-off views against the sign-off's port slack. Everything runs to the end, and the target fails if any
-# part failed. SIGNOFF_FLAGS passes --record or --release to the command.
+# hand-off views against the sign-off's port slack. Beside all of it, release 1.4's chip_polarity run on
+# release 1.3's RTL and on each wrong RTL variant, two at a time, each of which must fail. Everything runs to
+# the end, and the target fails if any part failed. SIGNOFF_FLAGS passes --record or --release to the command.
 SIGNOFF_FLAGS ?=
 SIGNOFF_SIDE_LOG = $(BUILD)/signoff_side.log
+SIGNOFF_VARIANTS_LOG = $(BUILD)/eco_variants.log
 
-signoff: layout ir-sources
+signoff: layout ir-sources eco-src
 	status=0; \
+	mkdir -p $(BUILD)/eco; \
+	$(MAKE) --no-print-directory -j 2 eco-bench-variants > $(SIGNOFF_VARIANTS_LOG) 2>&1 & \
+	variants=$$!; \
 	$(MAKE) --no-print-directory -j 3 power-standby power-full ir-sparse > $(SIGNOFF_SIDE_LOG) 2>&1 & \
 	side=$$!; \
 	signoff run signoff/xpdr.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -74,10 +79,12 @@ signoff: layout ir-sources
 	$(MAKE) --no-print-directory views check-views || status=1; \
 	$(MAKE) --no-print-directory ir-sparse-figure || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	wait $$variants || status=1; cat $(SIGNOFF_VARIANTS_LOG); \
 	exit $$status
 
 # Release 1.4, the metal-only ECO on the layout above: its own sign-off configuration with the standby run's
-# power beside it, the project's checks with the used spares and the masks that changed, and its hand-off views
+# power and the IR drop at the sparser chip feed beside it, the project's checks with the used spares and the
+# masks that changed, and its hand-off views
 ECO_SIDE_LOG = $(BUILD)/eco/signoff_side.log
 ECO_VIEWS = FLOW_BUILD=$(BUILD)/eco VIEWS_LAYOUT=$(BUILD)/eco VIEWS_BUILD=$(BUILD)/eco/views \
   VIEWS_TIMING=$(BUILD)/signoff/xpdr-eco2/timing
@@ -85,12 +92,13 @@ ECO_VIEWS = FLOW_BUILD=$(BUILD)/eco VIEWS_LAYOUT=$(BUILD)/eco VIEWS_BUILD=$(BUIL
 .PHONY: signoff-eco
 signoff-eco: eco-gds eco-src
 	status=0; \
-	$(MAKE) --no-print-directory -j 2 power-standby power-full $(ECO_CHECKS) > $(ECO_SIDE_LOG) 2>&1 & \
+	$(MAKE) --no-print-directory -j 3 power-standby power-full ir-sparse $(ECO_CHECKS) > $(ECO_SIDE_LOG) 2>&1 & \
 	side=$$!; \
 	signoff run signoff/xpdr_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$side || { status=1; tail -30 $(ECO_SIDE_LOG); }; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory views check-views $(ECO_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory ir-sparse-figure $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 clean:

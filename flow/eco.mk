@@ -180,3 +180,12 @@ eco-picture: $(ECO_BUILD)/final.gds
 	  --paths $(ECO_BUILD)/eco_route_paths.tcl --out $(ECO_BUILD)/picture_marks.txt
 	klayout -b -r flow/picture_marked.py -rd gds=$(ECO_BUILD)/final.gds -rd marks=$(ECO_BUILD)/picture_marks.txt \
 	  -rd png=doc/xpdr_eco2_layout.png -rd width=640 > $(ECO_BUILD)/picture.log 2>&1 || (tail -5 $(ECO_BUILD)/picture.log; false)
+
+# Checks run once on the ECO's GDS, as on release 1.3's: the stricter antenna deck, and the IR drop with the
+# straps fed at their ends alone. The 200 um feed runs in make signoff.
+.PHONY: eco-antenna-strict eco-ir-ends
+eco-antenna-strict: $(ECO_BUILD)/final.gds
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ECO_BUILD)/final.gds \
+	  ANTENNA_BUILD=$(ECO_BUILD)/antenna_strict
+eco-ir-ends: $(ECO_BUILD)/final.gds
+	$(MAKE) --no-print-directory ir-sparse-figure IR_FEED=ends $(ECO_CHECKS)

@@ -223,14 +223,16 @@ check-views-fails: $(VIEWS) $(VIEWS_BAD)/xpdr_func_slow_1p08V_125C.lib
 # The kit's antenna deck made stricter, run once on the block's GDS. The kit's deck takes any net with a
 # diode as protected on every layer; this copy counts a diode only where it is joined, so that a gate fed
 # from a pin is judged as the chip's router will leave it. The deck is derived into the build folder at run
-# time, and its markers are counted by rule. KLayout takes the report's path from the GDS's folder.
+# time, and its markers are counted by rule. KLayout takes the report's path from the GDS's folder. ANTENNA_GDS
+# names another layout's GDS (make eco-antenna-strict).
 KIT_DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS ?= $(FLOW_BUILD)/final.gds
 ANTENNA_BUILD ?= $(FLOW_BUILD)/antenna_strict
 ANTENNA_COUNT = $(PYTHON) flow/antenna_markers.py
 
 .PHONY: antenna-strict antenna-strict-fails
 
-antenna-strict: $(FLOW_BUILD)/final.gds
+antenna-strict: $(ANTENNA_GDS)
 	mkdir -p $(ANTENNA_BUILD)
 	sed -e "s/area(d) > 0.16 ? 1 : 0/0/" -e "s/{ var =>/{ 'd' => diode, var =>/" \
 	  -e "s/area(#{var})/area(d) > 0.16 ? 0 : area(#{var})/" \
