@@ -86,8 +86,9 @@ signoff: layout ir-sources eco-src
 # power and the IR drop at the sparser chip feed beside it, the project's checks with the used spares and the
 # masks that changed, and its hand-off views
 ECO_SIDE_LOG = $(BUILD)/eco/signoff_side.log
-ECO_VIEWS = FLOW_BUILD=$(BUILD)/eco VIEWS_LAYOUT=$(BUILD)/eco VIEWS_BUILD=$(BUILD)/eco/views \
-  VIEWS_TIMING=$(BUILD)/signoff/xpdr-eco2/timing
+# The view rules read the layout from VIEWS_LAYOUT alone: FLOW_BUILD set on the command line would also move
+# release 1.3's stages into the ECO's folder and make them again there
+ECO_VIEWS = VIEWS_LAYOUT=$(BUILD)/eco VIEWS_BUILD=$(BUILD)/eco/views VIEWS_TIMING=$(BUILD)/signoff/xpdr-eco2/timing
 
 .PHONY: signoff-eco
 signoff-eco: eco-gds eco-src
