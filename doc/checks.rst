@@ -80,12 +80,13 @@ at the ports) is described in :doc:`verification`.
      - ``standby_stdcell_mw``, ``full_load_stdcell_mw``, ``standby_share_pct``: at most 15
      - the two windows swapped
    * - ``ir-sparse-figure``
-     - static IR drop at a sparser chip feed (``IR_FEED``, 200 um rails by default, or ``ends``) from the
-       sign-off's own analysis, which must pass its 3% limit
+     - static IR drop at a sparser chip feed (``IR_FEED``, 200 um rails by default, or ``ends``; ``eco-ir-ends``
+       on the ECO's layout) from the sign-off's own analysis, which must pass its 3% limit
      - ``ir_drop_pct_FEED``, ``ir_drop_mv_FEED``
      - a report whose ir item failed
    * - ``antenna-strict``
-     - markers of the kit's antenna deck made stricter, on the routed GDS (run once, not in ``make signoff``)
+     - markers of the kit's antenna deck made stricter, on the routed GDS (run once, not in ``make signoff``;
+       ``eco-antenna-strict`` on the ECO's GDS)
      - ``antenna_strict_markers``: 0
      - a report with one marker
    * - ``check-views``

@@ -109,6 +109,26 @@ own mean clock arrival at the registers, on its own extraction and timer. Both r
 (the clock port's driving cell and the 5% derates). We have not split the 63 ps between the two extractions,
 the two timers and the sets of sinks; the ECO moved the sign-off's figure by 0.1 ps and the flow's by none.
 
+Checks after the release
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 was signed off without the checks that follow; commit 4bee603 changes only the make files and
+runs them on the same two DEFs (runs 52 and 53, record in ``runs/``):
+
+* ``make signoff`` (run 52) ended in SIGNOFF PASS for both configurations with every project check and the
+  views of both releases, and runs two more parts: the ``chip_polarity`` run failed on release 1.3's RTL and
+  on all six wrong variants, as in run 51, and the ECO's IR drop at the 200 um feed is 0.098% (1.17 mV), as release 1.3's.
+* With each strap fed only at its ends, the IR drop is 0.227% (2.72 mV) on release 1.4's layout and on
+  release 1.3's (``make eco-ir-ends``, ``make ir-sparse-figure IR_FEED=ends``).
+* The stricter antenna deck gave 0 markers in 31 rules (``make eco-antenna-strict``).
+* The full deck set (``signoff run signoff/xpdr_eco2.toml -D decks=full --only drc``) gave no marker of the
+  main and extra rules and the same 56 minimum-density markers in the same 12 rules as release 1.3's layout
+  (run 38a); Metal2's density went from 12.81% to 12.82%.
+* Run 52's log showed that the ECO's views step, by setting the layout folder on make's command line, made
+  release 1.3's layout stages again inside the ECO's folder and the splice stage after them. The DEF came
+  out the same, so the views of runs 46, 49 and 52 are of release 1.4's layout; the commit after 4bee603
+  takes the views' layout from their own setting alone, and gives the same views without a layout stage.
+
 What was not run or is open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -118,12 +138,12 @@ What was not run or is open
 * Every leaf of the ranging page's subtree now drives 8 sinks, so the next register on that page needs a
   clock tap, a new clock-tree cell (integration notes).
 * The testbench's wrong-RTL variants and release 1.3's RTL under the patched bench (``make
-  eco-bench-variants``) each build their own bench, about 15 minutes each; they are not part of ``make
-  signoff`` or CI. Run 51 (commit 47ba908) saw all seven caught.
+  eco-bench-variants``) each build their own bench; they run in ``make signoff`` since commit 4bee603 (run
+  52), not in CI, and make it about twice as long.
 * The kept segments of a net that gained a branch were split where the branch joins them (13 joints), which
   changes their encoding in the DEF but not their shapes; the frozen comparison of the held layers passes.
-* The extra DRC rules, the density check, the stricter antenna deck and the IR drop at the 200 um feed
-  were not run on release 1.4.
+* The 56 minimum-density markers of a block without fill stand, as on every earlier release; fill is the
+  chip's step.
 * The review of the ECO plan (rows L1 to L6) read the records of the stage's first build (run 44, trials A to
   D), so it came after that build, not before it; its fixes were built after it and are in the layout of
   runs 45 to 50.

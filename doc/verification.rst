@@ -580,7 +580,8 @@ CHIP_AID and VERSION rows and tests, from the ports:
 The frozen runs of release 1.3 read VERSION 0x0003 and CHIP_AID's new mask in the patched copy.
 ``make eco-bench-variants`` builds the patched bench on release 1.3's RTL, which lacks the change, and on six
 wrong versions of the patched RTL (``eco/variants/``), each in its own copy; a variant counts as caught only
-when its bench built, ran and ended in BENCH FAIL. In run 51 (commit 47ba908) the run failed on all seven:
+when its bench built, ran and ended in BENCH FAIL. ``make signoff`` runs it beside the sign-off since commit
+4bee603 (run 52 saw all seven caught again). In run 51 (commit 47ba908) the run failed on all seven:
 
 .. list-table::
    :header-rows: 1

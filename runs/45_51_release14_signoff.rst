@@ -135,4 +135,5 @@ seven (the verification page, Chip polarity run, gives each one's first failure)
    version_left_2: caught, 2 failed checks
 
 Not run on release 1.4: the extra DRC rules, the density check, the stricter antenna deck, the IR drop at
-the sparser 200 um feed and the IR drop with the straps fed only at their ends.
+the sparser 200 um feed and the IR drop with the straps fed only at their ends. Runs 52 and 53
+(``52_53_release14_checks.rst``) ran them afterwards on the same DEFs.
