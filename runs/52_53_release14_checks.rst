@@ -118,4 +118,12 @@ Landing checks
      - 14 passed, 0 failed
      - 34 minutes; the base's bench, coverage and mutants step 27, the ECO's bench step 33
      - run 52's ECO sign-off and variants
-CI_FINAL
+   * - 2569c19 (the records of runs 52 and 53 on 7b5d283)
+     - 14 passed, 0 failed
+     - 36 minutes; the base's bench, coverage and mutants step 29, the ECO's bench step 35
+     - nothing (load below 5 on 15 cores)
+
+On this machine the landing checks take about 35 minutes with or without other runs beside them, not the
+about 20 minutes that the ECO's plan asked: the base's step is the sign-off's mutant runs, one bench at a
+time, and the ECO's bench step is one compiler process of about 30 minutes. The earlier 24 to 25 minutes
+were measured on another machine.
