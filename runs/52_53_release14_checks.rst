@@ -98,8 +98,8 @@ Metal2's density moved from 12.81% (run 38a) to 12.82% with the ECO's 131 um2 of
 markers are left to the chip's fill, as for every release before; no pending row stands for them, since the
 routine and release configurations run the main deck alone.
 
-Landing checks
---------------
+Run 54: landing checks
+----------------------
 
 ``.ci/run`` on fresh clones with an empty home folder:
 

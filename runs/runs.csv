@@ -76,3 +76,4 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc_count,cell_
 51_eco_variants,2026-12-22,47ba908,bench,,,,,,,"make eco-bench-variants: the chip_polarity run failed on release 1.3's RTL and on all six wrong RTL variants",45_51_release14_signoff.rst
 52_release14_signoff_variants,2026-12-22,4bee603,sign-off,0.411,0.00,0.049,,0,909648,"make signoff on a clean checkout: SIGNOFF PASS for xpdr (30 checks) and xpdr-eco2 (31 checks), every project check and the views of both releases pass; the chip_polarity run failed on release 1.3's RTL and all six wrong variants; the ECO's IR drop at the 200 um feed 0.098%; the ECO's views step made release 1.3's stages again in the ECO's folder (same DEF)",52_53_release14_checks.rst
 53_release14_extras,2026-12-22,4bee603,sign-off,,,,,56,,"release 1.4's GDS: stricter antenna deck 0 markers; straps fed at their ends 0.227% (release 1.3's layout the same); full DRC deck set: main and extra rules 0 markers, 56 minimum-density markers in 12 rules (no fill)",52_53_release14_checks.rst
+54_ci_landing,2026-12-23,2569c19,placement,,,,,,,"landing checks (.ci/run) from a clean clone with an empty home: 14 of 14 pass in 36 minutes on a quiet machine, over the about 20 minutes asked (bf2c4ed 37 and 4bee603 34 minutes beside other runs)",52_53_release14_checks.rst
