@@ -189,7 +189,8 @@ Register port
 
 The register port is an AXI4-Lite slave with 16-bit byte addresses and 32-bit data. The protection bits are
 ignored, and address bits 1 and 0 are ignored, so every access is a whole register. ``wstrb`` selects the
-bytes written in read-write registers. The responses are OKAY (``00``) and SLVERR (``10``).
+bytes written in read-write registers and the bytes of IRQ_STATUS that a write of ones clears. The responses
+are OKAY (``00``) and SLVERR (``10``).
 
 The address, write data and read address channels each take a two-entry buffer, so ``awready``, ``wready``
 and ``arready`` are flip-flops. A master may send the address or the data of a write first, and it may send
@@ -432,9 +433,12 @@ values in standby. Unused bits read 0.
      - address 0x2000 + 8w + 4h is half h of 64-bit word w
 
 Each CTRL bit gates its unit's clock. Clearing a bit freezes the unit with its state, and setting it again
-lets the unit go on from there, so software reloads what it needs after a gap. Clearing MOD_EN lowers
-``mod_valid`` within a few clocks, and only then does the modulator's clock stop, so ``mod_freq_word`` and
-``mod_valid`` hold from that point. ``mod_valid`` needs RX_EN and MOD_EN both set and the carrier locked.
+lets the unit go on from there, so software reloads what it needs after a gap. While RX_EN is clear, no unit
+after the front end takes a baseband sample. A sample whose strobe was pending at the stop is taken once when
+RX_EN is set again. After RANGE_EN is set again while RX_EN is set, the chip NCO's phase and the correlator's
+first sample are free until software reloads the code phase. Clearing MOD_EN lowers ``mod_valid`` within a few
+clocks, and only then does the modulator's clock stop, so ``mod_freq_word`` and ``mod_valid`` hold from that
+point. ``mod_valid`` needs RX_EN and MOD_EN both set and the carrier locked.
 
 The read-only status fields show the units' outputs at the moment of the read and have no reset value of
 their own. VERSION shows the ``LANES`` parameter that the block was built with, and its map version tells
@@ -469,8 +473,8 @@ the unit's ``win_done``. The unit answers SLVERR by raising ``win_err`` together
      - answers SLVERR when
    * - CORR
      - ``corr_win_addr`` = byte address bits [9:2]
-     - word of the owned bank (phase k: I at 2k, Q at 2k + 1)
-     - RANGE_EN is 0 at the request or falls before the answer, no bank is owned, word 156 to 255
+     - word of the owned bank (phase k: I at 2k, Q at 2k + 1). Words 156 to 255 read 0.
+     - RANGE_EN is 0 at the request or falls before the answer, or no bank is owned
    * - SNAP
      - ``snap_win_addr`` = byte address bits [11:3] (0 to 255 SNAP0, 256 to 511 SNAP1)
      - bits [31:0] for h = 0, bits [63:32] for h = 1; sample 2w in the low half (I in [15:0], Q in
@@ -484,8 +488,8 @@ Each IRQ_STATUS bit is set by its event and stays set until software writes 1 to
 TC_OVERFLOW and TC_LEVEL are set by the rising edge of the unit's event pulse, OVERRUN by the rising edge of
 the correlator's overrun flag, and LOCK_CHANGE by either edge of the carrier lock flag. Events are gathered on
 the core side and handed over for one whole ``axi_clk`` cycle, so none is lost and none counts twice. The
-bit is set within three ``axi_clk`` cycles of the unit's pulse. ``irq`` is the registered OR of IRQ_STATUS
-and IRQ_ENABLE and follows them one cycle later.
+bit is set within three ``axi_clk`` cycles of the unit's pulse. ``irq`` is the registered OR of the
+IRQ_STATUS bits whose IRQ_ENABLE bit is set, and follows them one cycle later.
 
 TC_LEVEL warns software of decoder back-pressure before a word is lost, where TC_OVERFLOW only reports the
 loss. The FIFO level, which TC_STATUS [8:0] and STATUS [24:16] show, rises by one with each accepted push
@@ -517,15 +521,20 @@ while core register reads go on and return the held values. The core side waits 
 flight, then raises ``stby_drain`` to the units for four ``core_clk`` cycles. In that time the turnaround
 drops ``mod_valid`` and the FIFO stops loading its output register. A word already in that register stays
 valid until the decoder takes it, because the register runs on the free clock, so standby never waits for
-``tc_ready``. After the four cycles STANDBY.ACK rises and the root gate closes.
+``tc_ready``. After the four cycles STANDBY.ACK rises and the root gate closes. TC_STATUS and
+STATUS.TC_LEVEL show the live FIFO level, which falls by one if the decoder takes the waiting word.
 
-Software leaves standby by writing STANDBY.REQ = 0. The root gate opens, ``lock_restart`` is high at the
-first gated clock edge, and ``stby_drain`` falls one cycle later. STANDBY.ACK falls with the gate opening,
-and core register writes and window reads are accepted again once the bus side sees it low. The carrier lock
-detector restarts from unlocked, so ``mod_valid`` stays low until lock is declared again.
+Software leaves standby by writing STANDBY.REQ = 0. The root gate opens, and the first gated edge is the
+second ``core_clk`` edge after the retire edge of that write. ``lock_restart`` and ``stby_drain`` are high at
+that edge and low from the next, so the FIFO can load its output register again at the second gated edge.
+STANDBY.ACK falls with the gate opening, and core register writes and window reads are accepted again once the
+bus side sees it low. The carrier lock detector restarts from unlocked, so ``mod_valid`` stays low until lock
+is declared again.
 
 A request is always carried through. Clearing REQ before ACK has risen lets the core enter standby and leave
-it again at once, with one ``lock_restart`` pulse.
+it again at once, with one ``lock_restart`` pulse. With no window read in flight, the root gate then still
+stops the seventh ``core_clk`` edge after the retire edge of the REQ = 1 write, and it passes the next edge,
+or the second edge after the retire edge of the REQ = 0 write if that is later.
 
 Resets
 ------
@@ -533,8 +542,8 @@ Resets
 ``core_rst_n`` and ``axi_rst_n`` are asserted asynchronously and released through two flops of their own
 clock. Each clears only its own side.
 
-An AXI reset alone clears the bus state, STANDBY.REQ, IRQ_STATUS, IRQ_ENABLE and ``irq``. The port's ready
-and valid outputs fall at once. The core keeps running with its configuration, so ``mod_freq_word`` and
+An AXI reset alone clears the bus state, STANDBY.REQ, IRQ_STATUS and IRQ_ENABLE. The port's ready and valid
+outputs and ``irq`` fall at once. The core keeps running with its configuration, so ``mod_freq_word`` and
 every other output of the core go on undisturbed. A core in standby leaves it, because REQ is cleared. A
 write whose handshake completed before the reset may still take effect, but its response is lost, and
 events raised while the bus side is in reset are dropped. The bus side clears its inner state two
@@ -548,7 +557,9 @@ falls two ``axi_clk`` edges after the assertion and rises two ``axi_clk`` edges 
 releases, which is two ``core_clk`` edges after ``core_rst_n`` rises. While it is 0, core register and window
 accesses answer SLVERR, so an access in the first cycle after the core reset ends answers SLVERR. Software
 polls CORE_READY before it configures the core. A read or write in flight when the core reset asserts answers
-SLVERR as given in the SLVERR table. While the core is in reset, ``tc_valid`` and ``mod_valid`` are low.
+SLVERR as given in the SLVERR table. While the core is in reset, ``tc_valid`` and ``mod_valid`` are low. A
+core reset in standby leaves STANDBY.REQ set, so the core, once out of reset, drains and enters standby again
+(STANDBY reads 0x7).
 
 Requests that meet
 ------------------

@@ -59,7 +59,8 @@ integral paths of a third-order loop, with I2 as the filter's own integrator and
 is rounded away on the way into F. The fraction of S below F's LSB stays in the residue and enters the next
 sum, so a narrow loop whose integral path moves F by much less than an LSB per sample still keeps its full
 integral action. ``loop_enable`` low clears e[n-1], S, the residue and I2 in its first clock and holds
-them at zero, and stops the corrections, so a loop that is enabled again starts from zero.
+them at zero, and stops the corrections, so a loop that is enabled again starts from zero. A sample whose
+``bb_valid`` clock came before ``loop_enable`` rose gives a zero correction.
 
 .. list-table:: Filter formats
    :header-rows: 1
@@ -202,6 +203,9 @@ after the ``bb_valid`` clock, exactly when ``loop_enable`` was high in the sixth
 ``carrier_loop`` checks that relation on every clock from the seventh clock after reset. The schedule needs
 ``bb_valid`` at most once in 8 clocks, as the front end gives it.
 
+A gain written while LOOP_EN is set is used from the next sample. The sample in progress may use either value,
+or the old mantissa with the new shift.
+
 Acquisition sweep
 -----------------
 
@@ -209,17 +213,19 @@ Acquisition sweep
 +SWEEP_RATE or -SWEEP_RATE, and otherwise ``rate`` is RATE_AID. Both are registered, so ``rate`` follows
 ``sweeping`` one clock later. SWEEP_RATE is unsigned, and a value with bit 31 set acts as 0x7FFFFFFF. The
 direction starts upward after reset. While sweeping, it turns downward in the clock after F >= +SWEEP_LIMIT
-and upward in the clock after F <= -SWEEP_LIMIT. SWEEP_LIMIT is unsigned F LSBs, so 0x75075075 is
-250 kHz, and a few clocks of overshoot beyond it are normal. The sweep runs with the loop closed, and only
-lock stops it.
+and upward in the clock after F <= -SWEEP_LIMIT. A turn only reverses a sweep that runs toward the limit
+reached, so with SWEEP_LIMIT = 0 at F = 0 the direction changes on every clock. SWEEP_LIMIT is unsigned
+F LSBs, so 0x75075075 is 250 kHz, and a few clocks of overshoot beyond it are normal. The sweep runs with the
+loop closed, and only lock stops it.
 
 A type-3 loop that has caught the carrier during the sweep tracks the sweep with its own integrator, so I2
 holds minus the sweep rate. If the sweep simply stopped, the loop would see a rate step of the full sweep
-rate. When ``sweeping`` falls, the loop therefore adds the sweep rate in force, 8 x rate / 2^24 F LSB per
-sample, to I2 at the next edge 8 of the sample schedule. F then continues as if the sweep had gone on,
-apart from the few clocks between the rate change and the hand-over (less than one F LSB at 500 Hz/s), and
-the integrator settles to the true Doppler rate without a transient. Clearing ``loop_enable`` cancels
-a pending hand-over.
+rate. When ``sweeping`` falls, the loop therefore hands the sweep rate over to I2 at the next edge 8 of the
+sample schedule. The hand-over adds SWEEP_RATE as it stands at that edge, signed by the direction after the
+edge at which ``sweeping`` fell, as 8 x SWEEP_RATE / 2^24 F LSB per sample. F then continues as if the sweep
+had gone on, apart from the few clocks between the rate change and the hand-over (less than one F LSB at
+500 Hz/s), and the integrator settles to the true Doppler rate without a transient. Clearing ``loop_enable``
+cancels a pending hand-over.
 
 Lock detector
 -------------

@@ -60,8 +60,7 @@ Sample intake and fan-out
 A sample is taken in a clock in which ``bb_valid`` = 1, unless another sample was taken in the 7 clocks
 before. ``bb_i``, ``bb_q`` and ``replica`` are sampled in that clock, which is also the clock in which
 ``ranging_code`` presents the replica of the same sample. The front end gives one ``bb_valid`` every 8 clocks,
-so the guard never drops a sample in normal operation. It exists so that a ``bb_valid`` held high (the front
-end's clock stopped with the strobe set) can never feed the lanes faster than the accumulator width allows.
+so the guard never drops a sample in normal operation.
 
 The intake registers ``bb_i``, ``bb_q`` and ``replica`` in the clock of the sample. The sample is then
 registered once more next to the lanes. Lanes are grouped by eight or fewer (ceil(LANES / 8) groups of nearly

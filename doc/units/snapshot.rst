@@ -12,7 +12,8 @@ Capture
 A ``start`` pulse while the unit is idle sets ``busy`` at the end of that clock. The first sample recorded is
 the first one whose ``bb_valid`` clock comes after the ``start`` clock, so a ``bb_valid`` in the same clock as
 ``start`` is not recorded. From then on every sample is taken until 1,024 are in. A ``start`` while
-``busy`` is high is ignored, and the capture in progress goes on unchanged.
+``busy`` is high is ignored, and the capture in progress goes on unchanged. While CTRL.RX_EN is clear no
+sample arrives, so a capture pauses and goes on with the next samples once RX_EN is set again.
 
 Sample k is the 32-bit value {``bb_q``, ``bb_i``}. It is placed as follows:
 

@@ -31,9 +31,9 @@ Configuration
    * - ``bit_rate_sel``
      - bit rate 4000 / 2^sel bit/s, so 4000, 2000, 1000, 500, 250, 125, 62.5 and 31.25 bit/s
    * - ``costas_gains``
-     - [7:0] KP, [15:8] KI, unsigned (default 0x2060)
+     - [7:0] KP, [15:8] KI, unsigned, recommended value 0x2060 (the register resets to 0)
    * - ``timing_gains``
-     - [7:0] KP, [15:8] KI, unsigned (default 0x1060)
+     - [7:0] KP, [15:8] KI, unsigned, recommended value 0x1060 (the register resets to 0)
 
 The configuration is read on every decimated sample. A change takes effect at once and the loops reacquire.
 ``bb_i`` is not used.
@@ -95,7 +95,7 @@ At each arm sample, with gain shift g (0 to 15, reset 4):
 * theta = theta + 2 e KP + integral (wraps).
 
 The loop is second order and updates four times per bit, so its gains in bits do not depend on the bit rate.
-With the arm level held near 2048 by the gain control, the default KP = 0x60 gives a proportional phase
+With the arm level held near 2048 by the gain control, the recommended KP = 0x60 gives a proportional phase
 correction of about 0.15 rad per rad of error at each update.
 
 The gain control keeps abs(y_i) + abs(y_q) near 2048 by steps of a factor of 2. The level L (reset 2048) follows
@@ -132,8 +132,8 @@ bit sums replaced by their signs:
 * proportional = requant(e KP, 4, 16), integral = sat16(integral + round_half_up_shift(e KI, 10));
 * w = sat16(proportional + integral), limited to +-16384 (a quarter sample).
 
-The new step applies from the interpolant after the one that completed the bit. The default KP = 0x60 moves
-the timing by about 0.37 of the error at each transition.
+After reset the previous bit counts as >= 0. The new step applies from the interpolant after the one that
+completed the bit. The recommended KP = 0x60 moves the timing by about 0.37 of the error at each transition.
 
 Bit lock uses the eye opening at transitions. With s = requant(S, 2, 16), a transition gives
 q = requant(3 s^2 - 16 e^2, 12, 16) and B = sat16(B + requant(q - B, 3, 16)), reset 0. ``bit_lock`` is 0 while
@@ -144,7 +144,7 @@ requant(floor(3 s^2 / 16) - e^2, 8, 16), which is exactly equal and keeps every 
 Words
 -----
 
-Packing starts with the first bit decided after ``bit_lock`` rises. Bits shift in MSB first, so the first
+Packing starts with the bit whose decision raises ``bit_lock``. Bits shift in MSB first, so the first
 received bit of a word is bit 15. When ``bit_lock`` falls, the partial word is dropped and packing restarts
 at the next rise. A completed word is issued with the next decimated sample: ``word_valid`` is high for one
 clock, the clock after the ``bb_valid`` of sample n with n mod 64 = 63, and ``word`` holds the word from
@@ -160,7 +160,7 @@ Performance
 
 ``model/tests/test_tc.py`` runs the model on random bits at both subcarriers and at 4000, 2000 and 500 bit/s
 with white noise at Eb/N0 = 10 dB, a subcarrier phase of 1.1 rad, a bit offset of 0.37 bit and 30 ppm of
-frequency offset on subcarrier and bit rate, with the default gains.
+frequency offset on subcarrier and bit rate, with the recommended gains.
 
 .. list-table:: Settling time (bits to bit lock) and errors after lock, 120 bits, Eb/N0 10 dB
    :header-rows: 1
@@ -186,8 +186,11 @@ frequency offset on subcarrier and bit rate, with the default gains.
      - 25
      - 30
 
-Lock comes within 32 bits in every case, and within 12 bits noise-free. The arm amplitude is normalized, so
-the same gains work from about 300 to 12,000 LSB of subcarrier amplitude on ``bb_q``.
+Every case in the table locks within 30 bits. Noise-free at the same conditions, lock takes 10 to 21 bits,
+depending on the start. At 16 kHz and 2000 bit/s with 6,800 LSB of subcarrier on ``bb_q``, a subcarrier
+phase of 6.150 rad and a bit offset of 0.946 bit, noise-free, Costas lock comes after 1 bit and bit lock
+after 47 bits. The arm amplitude is normalized, so the same gains work from about 300 to 12,000 LSB of
+subcarrier amplitude on ``bb_q``.
 
 Verification and implementation
 -------------------------------

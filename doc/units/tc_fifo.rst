@@ -14,7 +14,9 @@ Decoder handshake
 A word transfers on a ``clk_free`` edge at which ``tc_valid`` and ``tc_ready`` are both 1. ``tc_ready`` is
 not registered. It selects the next state of the output register and of the prefetch register through one
 level of logic, so a word is never repeated or dropped, whatever the ready pattern. While ``tc_ready`` stays
-1 and words are queued, one word transfers on every clock.
+1 and words are queued, one word transfers on every clock, except that after a stall that filled both the
+output and the prefetch register the third word can come one clock late, and a push holds the SRAM port for
+its clock.
 
 Reads
 -----

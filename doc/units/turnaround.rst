@@ -109,7 +109,7 @@ Ports
    * - ``locked``
      - in
      - 1
-     - carrier lock from ``carrier_loop``
+     - carrier lock from ``carrier_loop``, ANDed with CTRL.RX_EN and CTRL.MOD_EN at the top level
    * - ``stby_drain``
      - in
      - 1
