@@ -208,7 +208,7 @@ def register_key(instance):
 # One design: drivers, loads, sources and the graph nodes of its nets
 
 class Design:
-    def __init__(self, tag, path, cells, leave_out=()):
+    def __init__(self, tag, path, cells, leave_out=(), register_names=None):
         self.tag = tag
         self.cells = cells
         self.ports, self.instances, aliases = read_netlist(path)
@@ -236,9 +236,14 @@ class Design:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
-        self.registers = {register_key(name): name for name, (cell, _) in self.instances.items()
-                          if cells.get(cell, {}).get('flop')}
+        # A spare flop that an earlier ECO wired as a register keeps its spare name in the routed netlist
+        self.register_names = register_names or {}
+        self.registers = {self.key(name): name
+                          for name, (cell, _) in self.instances.items() if cells.get(cell, {}).get('flop')}
         self.gates = [name for name, (cell, _) in self.instances.items() if cells.get(cell, {}).get('gate')]
+
+    def key(self, instance):
+        return register_key(self.register_names.get(instance, instance))
 
     def resolve(self, net):
         seen = 0
@@ -365,7 +370,7 @@ def source_key(design, net):
         return f'port:{pin}'
     library = design.cell(instance)
     if library['flop']:
-        return f'reg:{register_key(instance)}:{pin}'
+        return f'reg:{design.key(instance)}:{pin}'
     if library['gate']:
         return f'clock:{design.tag}:{instance}'
     if library['outputs'].get(pin.split('[')[0]) is None:
@@ -460,7 +465,7 @@ class Builder:
         cell = self.design.cell(instance)
         data = self.net(self.design.pin_net(instance, 'D'))
         enable, gates, root = self.enable(instance)
-        output = self.graph.literal(f'reg:{register_key(instance)}:Q')
+        output = self.graph.literal(f'reg:{self.design.key(instance)}:Q')
         return self.graph.mux(enable, data, output), gates, root
 
 
@@ -499,6 +504,10 @@ def main():
     parser.add_argument('--expect', help='the changed and added registers, gates and macro pins, one a line')
     parser.add_argument('--leave-out', action='append', default=[],
                         help='a regular expression of routed instances that carry no function (spare cells)')
+    parser.add_argument('--name-prefix', default='eco',
+                        help='the start of the names of new cells and nets, which must be new to the routed database')
+    parser.add_argument('--register-name', action='append', default=[],
+                        help='INSTANCE=REGISTER: a routed spare flop and the register that it holds')
     arguments = parser.parse_args()
     folder = pathlib.Path(arguments.out)
     folder.mkdir(parents=True, exist_ok=True)
@@ -507,7 +516,8 @@ def main():
     for path in arguments.lib:
         cells.update(read_liberty(path))
     scan_twin = dict(item.split('=') for item in arguments.scan_twin)
-    old = Design('old', arguments.old, cells, arguments.leave_out)
+    register_names = dict(item.split('=', 1) for item in arguments.register_name)
+    old = Design('old', arguments.old, cells, arguments.leave_out, register_names)
     if old.left_out:
         print(f'eco_patch: {len(old.left_out)} routed instances left out as spare cells')
     new = Design('new', arguments.new, cells)
@@ -582,6 +592,7 @@ def main():
         equal[literal].append(net)
 
     patch = Patch(old, new, equal, swept, net_points, scan_twin)
+    patch.name_prefix = arguments.name_prefix
 
     # Clock gates of the new netlist matched to routed ones by the registers that they clock
     gate_map, gate_patches = patch.match_gates(register_points, points)
@@ -653,7 +664,7 @@ class Patch:
 
     def name(self, prefix):
         self.count += 1
-        return f'eco_{prefix}_{self.count}'
+        return f'{self.name_prefix}_{prefix}_{self.count}'
 
     def match_gates(self, register_points, points):
         """Each new gate to the routed gate that clocks most of its registers; gates whose enable changed."""
