@@ -12,6 +12,7 @@ include tools/layout.mk
 -include checks/checks.mk
 -include tests/proofs/proofs.mk
 -include flow/eco.mk
+-include flow/eco3.mk
 
 .PHONY: all synth bench model-test cases equivalence early ci signoff clean
 
