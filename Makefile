@@ -58,16 +58,21 @@ early:
 ci:
 	bash .ci/run
 
-# The whole sign-off from a clean build: the sign-off command; beside it, the power of the standby run's two
-# windows and the IR drop at the sparser chip feed; then the project's own checks on the routed netlist and the
-# hand-off views against the sign-off's port slack. Beside all of it, release 1.4's chip_polarity run on
-# release 1.3's RTL and on each wrong RTL variant, two at a time, each of which must fail. Everything runs to
-# the end, and the target fails if any part failed. SIGNOFF_FLAGS passes --record or --release to the command.
+# The sign-off of the current release, 1.5, from a clean build: make signoff-eco3 in flow/eco3.mk. Releases
+# 1.3 and 1.4 are signed off together by signoff-release14, which make signoff ran up to release 1.4's records:
+# the sign-off command on each, with the standby run's two windows, the IR drop at the sparser chip feed, the
+# project's own checks, the hand-off views, and release 1.4's chip_polarity run on release 1.3's RTL and on
+# each wrong RTL variant, two at a time, each of which must fail. Everything runs to the end, and a target
+# fails if any part failed. SIGNOFF_FLAGS passes --record or --release to the command.
 SIGNOFF_FLAGS ?=
 SIGNOFF_SIDE_LOG = $(BUILD)/signoff_side.log
 SIGNOFF_VARIANTS_LOG = $(BUILD)/eco_variants.log
 
-signoff: layout ir-sources eco-src
+signoff: layout ir-sources
+	$(MAKE) --no-print-directory signoff-eco3
+
+.PHONY: signoff-release14
+signoff-release14: layout ir-sources eco-src
 	status=0; \
 	mkdir -p $(BUILD)/eco; \
 	$(MAKE) --no-print-directory -j 2 eco-bench-variants > $(SIGNOFF_VARIANTS_LOG) 2>&1 & \

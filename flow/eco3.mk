@@ -116,7 +116,9 @@ signoff-eco3: eco3-gds eco3-src
 	$(MAKE) --no-print-directory ir-sparse-figure $(ECO3_CHECKS) || status=1; \
 	exit $$status
 
-# Picture of release 1.5's layout for the README and the release page
+# Picture of release 1.5's layout with the new cells marked, for the README and the release page
 eco3-picture: $(ECO3_BUILD)/final.gds
-	klayout -b -r flow/picture_marked.py -rd gds=$(ECO3_BUILD)/final.gds -rd marks=$(ECO3_BUILD)/picture_marks.txt \
-	  -rd png=doc/xpdr_eco3_layout.png -rd width=640 > $(ECO3_BUILD)/picture.log 2>&1 || (tail -5 $(ECO3_BUILD)/picture.log; false)
+	grep '^cell ' $(ECO3_BUILD)/eco_changes.txt | cut -d' ' -f2 > $(ECO3_BUILD)/picture_cells.txt
+	klayout -b -r flow/picture_marked.py -rd gds=$(ECO3_BUILD)/final.gds -rd def=$(ECO3_BUILD)/final.def \
+	  -rd cells=$(ECO3_BUILD)/picture_cells.txt -rd png=doc/xpdr_eco3_layout.png -rd width=640 \
+	  > $(ECO3_BUILD)/picture.log 2>&1 || (tail -5 $(ECO3_BUILD)/picture.log; false)
