@@ -344,7 +344,7 @@ values in standby. Unused bits read 0.
      - LOCK_LEVEL
      - RO
      - 0x0
-     - [15:0]
+     - [15:0] window average, signed, saturated to 16 bits
    * - 0x0300
      - RATIO
      - RW
@@ -525,22 +525,27 @@ valid until the decoder takes it, because the register runs on the free clock, s
 STATUS.TC_LEVEL show the live FIFO level, which falls by one if the decoder takes the waiting word.
 
 Software leaves standby by writing STANDBY.REQ = 0. The root gate opens, and the first gated edge is the
-second ``core_clk`` edge after the retire edge of that write. ``lock_restart`` and ``stby_drain`` are high at
-that edge and low from the next, so the FIFO can load its output register again at the second gated edge.
-STANDBY.ACK falls with the gate opening, and core register writes and window reads are accepted again once the
-bus side sees it low. The carrier lock detector restarts from unlocked, so ``mod_valid`` stays low until lock
-is declared again.
+second ``core_clk`` edge after the retire edge of that write. ``stby_drain`` is high at that edge and low from
+the next, so the FIFO can load its output register again at the second gated edge. STANDBY.ACK falls with the
+gate opening, and core register writes and window reads are accepted again once the bus side sees it low.
+
+The carrier lock detector restarts from unlocked at every exit. ``lock_restart`` is high at the first gated
+edge and stays high until an edge reaches ``rx_clk``: that edge when CTRL.RX_EN is set, or else the first edge
+after RX_EN is set again. While it is high, STATUS.LOCKED reads 0 and ``mod_valid`` is low, so a lock
+declared before standby falls at the exit and sets LOCK_CHANGE, as with RX_EN set. ``mod_valid`` stays low
+until a whole window taken after the restart has reached LOCK_THRESH. An exit caused by an AXI reset, which
+clears REQ, restarts the detector in the same way.
 
 A request is always carried through. Clearing REQ before ACK has risen lets the core enter standby and leave
-it again at once, with one ``lock_restart`` pulse. With no window read in flight, the root gate then still
+it again at once, with one lock restart. With no window read in flight, the root gate then still
 stops the seventh ``core_clk`` edge after the retire edge of the REQ = 1 write, and it passes the next edge,
 or the second edge after the retire edge of the REQ = 0 write if that is later.
 
 Resets
 ------
 
-``core_rst_n`` and ``axi_rst_n`` are asserted asynchronously and released through two flops of their own
-clock. Each clears only its own side.
+``core_rst_n`` and ``axi_rst_n`` may be asserted at any time, with no relation to their clocks. Each is taken
+through two flops of its own clock and clears only its own side.
 
 An AXI reset alone clears the bus state, STANDBY.REQ, IRQ_STATUS and IRQ_ENABLE. The port's ready and valid
 outputs and ``irq`` fall at once. The core keeps running with its configuration, so ``mod_freq_word`` and
@@ -552,8 +557,14 @@ register that drives a core register or the root gate changes at an arbitrary ti
 ``wready`` and ``arready`` rise at the sixth ``axi_clk`` rising edge after ``axi_rst_n`` is released. A
 request presented in the first cycle after the release waits for them and then completes normally.
 
-A core reset alone clears the core and its configuration, and the bus side keeps its state. STANDBY.CORE_READY
-falls two ``axi_clk`` edges after the assertion and rises two ``axi_clk`` edges after the core's own reset
+A core reset alone clears the core and its configuration, and the bus side keeps its state. The core reset
+asserts and releases at ``core_clk`` edges. The core's registers and SRAM inputs clear at the second
+``core_clk`` rising edge after ``core_rst_n`` falls, or at the third if it falls within the setup and hold
+window of the first flop. The flops of the ports clear at the next edge, so ``mod_valid``, ``tc_valid``,
+``mod_freq_word``, ``mod_range_chip`` and ``tc_data`` fall at the third rising edge after ``core_rst_n``
+falls (the fourth in that case). No output and no SRAM input changes between clock edges, so a reset never
+starts a write, and SRAM words written before it keep their contents. STANDBY.CORE_READY falls two
+``axi_clk`` edges after the core's own reset asserts and rises two ``axi_clk`` edges after the core's own reset
 releases, which is two ``core_clk`` edges after ``core_rst_n`` rises. While it is 0, core register and window
 accesses answer SLVERR, so an access in the first cycle after the core reset ends answers SLVERR. Software
 polls CORE_READY before it configures the core. A read or write in flight when the core reset asserts answers

@@ -279,11 +279,14 @@ wire but cost 0.04 ns of mean arrival. The release notes give the measured figur
 Resets
 ------
 
-``core_rst_n`` and ``axi_rst_n`` are asserted asynchronously and released through a two-flop
-``reset_sync`` in their own domain. ``test_mode`` bypasses both synchronizers.
+``core_rst_n`` and ``axi_rst_n`` may be asserted at any time and pass through a two-flop ``reset_sync`` in
+their own domain. The AXI reset asserts at once and is released after two edges. The core reset asserts and
+is released at ``core_clk`` edges, two after ``core_rst_n`` changes, so no core flop, SRAM input or port
+changes between clock edges. ``test_mode`` bypasses both synchronizers.
 
 * A core reset alone clears the whole core, its configuration included. ``mod_valid`` and ``tc_valid`` are
-  low while it lasts. The AXI side answers SLVERR to core registers and windows until a synchronized
+  low while it lasts, from the third ``core_clk`` edge after ``core_rst_n`` falls, since the flops of the
+  ports clear at the edge after the core reset asserts. The AXI side answers SLVERR to core registers and windows until a synchronized
   core-ready flag rises, and a window read in flight when the core reset asserts answers SLVERR.
 * An AXI reset alone clears only the bus state, the standby control and the interrupt. The core keeps
   running with its configuration. While ``axi_rst_n`` is low the port raises no ready. AXI-side flops that
@@ -304,8 +307,8 @@ accesses and drains the window reads in flight. The core then lowers ``mod_valid
 words into the decoder output register. A word that is already there stays valid and may be taken once
 during standby, because that register runs on the free-running clock. Standby never waits for ``tc_ready``,
 so a stalled decoder can't hold the core awake. The core acknowledges and the root gate closes. Exit runs
-the other way. The lock detector restarts from unlocked, and ``mod_valid`` stays low until lock is declared
-again. In standby the core registers read their held values, and writes to them answer SLVERR.
+the other way. The lock detector restarts from unlocked, at the first ``rx_clk`` edge after the exit (with
+CTRL.RX_EN clear, once it is set again), and ``mod_valid`` stays low until lock is declared again. In standby the core registers read their held values, and writes to them answer SLVERR.
 
 Test
 ----

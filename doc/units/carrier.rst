@@ -233,14 +233,18 @@ Lock detector
 The detector averages ``bb_i`` over windows of 2^(LOCK_WINDOW + 6) samples, from 64 samples (3.7 us) to
 2^21 samples (120 ms). A window much longer than 1/B_L is needed so that a carrier beating slowly past the
 NCO does not average high. The edge that takes the last sample of a window completes its sum (37 bits).
-The next edge loads ``lock_level``, 16 bits signed, with the sum rounded half up and shifted right by
-LOCK_WINDOW + 6, and the edge after that updates ``locked``. It is set when ``lock_level >= LOCK_THRESH``
+The next edge loads ``lock_level``, 16 bits signed, with the sum rounded half up, shifted right by
+LOCK_WINDOW + 6 and saturated to 16 bits, and the edge after that updates ``locked``. It is set when ``lock_level >= LOCK_THRESH``
 and, once set, stays while ``lock_level >= floor(LOCK_THRESH / 2)``. LOCK_THRESH is unsigned, so 0 locks on
 any level that is not negative and a value above 32,767 never locks. A window that is shortened while it
-runs ends at the next sample.
+runs ends at the next sample. It holds more than 2^(LOCK_WINDOW + 6) samples, so its level can lie outside
+16 bits, and it then reads 32,767 or -32,768.
 
 ``lock_restart`` clears ``locked``, the sample count and the window sum and cancels a pending level, so a
-new window starts with the next sample and the sweep resumes in the following clock if it is enabled. The
+new window starts with the next sample and the sweep resumes in the following clock if it is enabled. It
+stays high until an edge reaches ``rx_clk``, so a standby exit with CTRL.RX_EN clear restarts the detector
+at the first edge after RX_EN is set again, and the lock flag that the registers and the turnaround see is
+``locked`` with ``lock_restart`` low. The
 lock detector and the sweep run whether the loop is enabled or not.
 
 Acquisition results

@@ -74,8 +74,8 @@ flop, and holds its value until the next read.
 Reset
 -----
 
-A reset stops a capture at once. ``busy``, ``done_event``, ``win_done`` and the SRAM controls fall, and a read
-in flight is lost without ``win_done``. The SRAMs keep their contents, so words that were written before the
+A reset stops a capture at the clock edge at which the core reset asserts. ``busy``, ``done_event``,
+``win_done`` and the SRAM controls fall at that edge, and a read in flight is lost without ``win_done``. The SRAMs keep their contents, so words that were written before the
 reset stay readable and the rest keep their old values.
 
 Ports
