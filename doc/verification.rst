@@ -3,7 +3,8 @@ Verification
 
 The top-level testbench checks ``xpdr`` at its ports against the specification and the bit-exact Python
 model. It was written from :doc:`interface` and the unit pages, not from the RTL. The design stands once as
-``dut`` with its own ``LANES``, and the bench neither reaches inside it nor writes files. Each run is chosen
+``dut`` with its own ``LANES``, and the bench writes no files. It reaches inside ``dut`` only in release
+1.5's core reset steps, which watch the inputs of the five SRAM macros. Each run is chosen
 with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL`` on its last line. Every failed check
 raises ``$error``.
 
@@ -191,7 +192,8 @@ Runs
        SNAP_DONE interrupt. Then a second capture, stopped by a core reset that asserts between the edge that
        registers the write of SNAP0 word 40 and the edge that performs it, 0.75 of a period after the first.
        All 1,024 samples are then read against the model's baseband stream at the samples that the two
-       starts select: words 0 to 39 of SNAP0 from the second capture, the rest from the first. BUSY is low
+       starts select: words 0 to 39 of SNAP0 from the second capture, the rest from the first (0 to 40 in release
+1.5's patched bench, whose core reset asserts two edges after ``core_rst_n``, after word 40's write). BUSY is low
        and SNAP_DONE stays clear after the reset.
    * - ``tc_level``
      - The FIFO level interrupt on the six words of one telecommand case, with the decoder holding
@@ -553,6 +555,36 @@ Two cases are thin. After the core reset no word is pushed, because a word costs
 absence of an event until a threshold is written again is checked for 2,000 clocks only. No push is made
 with LEVEL_THRESH = 0, and the run reaches a level of 3 at most, so the thresholds of 0, 257 and 258 are tested
 on the model only (``model/tests/test_tc_level.py``), not on the RTL.
+
+Release 1.5 runs
+----------------
+
+Release 1.5's patched testbench (``eco/eco3/tb.patch``) adds the ``lock`` run, the twelfth of
+``eco/eco3/design.json``, and a core reset step to ``reset_core`` and ``tc_level``:
+
+* ``lock``, standby exit with CTRL.RX_EN clear, by a STANDBY = 0 write and by an AXI reset: after the exit
+  LOCKED reads 0 (and LOCK_CHANGE is set after the write), and once RX_EN is set at edge E, ``mod_valid``
+  stays low up to E + 507 and rises from E + 508 to E + 515, a whole window later. The exit with RX_EN set is
+  checked too.
+* ``lock``, a window shortened while it runs: a 700 LSB tone with noise at the phase that gives about +5,575
+  on ``bb_i``, LOOP_CTRL = 0x40 and then 0 written 599 samples into the next window. LOCK_LEVEL reads 0x7FFF,
+  LOCKED stays 1, LOCK_CHANGE stays clear and ``mod_valid`` stays high; at the opposite phase LOCK_LEVEL reads
+  0x8000 and no lock is declared.
+* ``reset_core`` and ``tc_level``, a core reset 0.03 of a period before the edge that performs a snapshot
+  write and 0.6 of a period after an edge, with a capture running and ``mod_valid`` high (and in
+  ``tc_level`` ``tc_valid`` holding a word): every change of the macros' enables, address and data and of the
+  five ports falls on a ``core_clk`` rising edge, the macro enables are 0 after the second edge, the ports
+  clear at the third, and the snapshot words written before the reset read back unchanged.
+
+The port checks of every run (``mod_valid`` and ``tc_valid`` low in the core reset, ``mod_range_chip`` 0)
+apply from the fourth edge after ``core_rst_n`` falls. On release 1.4's RTL under this bench (run 55) the
+``lock`` run fails on both defects (LOCKED reads 1 after the exit, ``mod_valid`` rises one edge after the
+restart, LOCK_LEVEL 0xcd7a where 0x7fff is expected), ``reset_core`` and ``tc_level`` fail on macro inputs and
+ports that change 4.3 to 6.9 ns after an edge, and ``snapshot`` fails on word 40; the other eight runs pass.
+On release 1.5's RTL all twelve pass. The model's lock level already saturated, so its new test
+(``model/tests/test_lock_level.py``, the shortened window at +-5,597) passes on both releases' models. The
+twelve runs take 48.8 s together on this machine, over the 40 s asked of the bench; the eleven of release 1.4
+took 45.3 s.
 
 Chip polarity run (release 1.4)
 -------------------------------

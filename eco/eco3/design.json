@@ -78,7 +78,8 @@
       "+test=registers",
       "+test=snapshot",
       "+test=tc_level",
-      "+test=chip_polarity"
+      "+test=chip_polarity",
+      "+test=lock"
     ]
   },
   "spec": "doc/specification.rst",
