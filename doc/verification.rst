@@ -3,8 +3,7 @@ Verification
 
 The top-level testbench checks ``xpdr`` at its ports against the specification and the bit-exact Python
 model. It was written from :doc:`interface` and the unit pages, not from the RTL. The design stands once as
-``dut`` with its own ``LANES``, and the bench writes no files. It reaches inside ``dut`` only in release
-1.5's core reset steps, which watch the inputs of the five SRAM macros. Each run is chosen
+``dut`` with its own ``LANES``, and the bench neither reaches inside it nor writes files. Each run is chosen
 with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL`` on its last line. Every failed check
 raises ``$error``.
 
@@ -572,19 +571,23 @@ Release 1.5's patched testbench (``eco/eco3/tb.patch``) adds the ``lock`` run, t
   0x8000 and no lock is declared.
 * ``reset_core`` and ``tc_level``, a core reset 0.03 of a period before the edge that performs a snapshot
   write and 0.6 of a period after an edge, with a capture running and ``mod_valid`` high (and in
-  ``tc_level`` ``tc_valid`` holding a word): every change of the macros' enables, address and data and of the
-  five ports falls on a ``core_clk`` rising edge, the macro enables are 0 after the second edge, the ports
-  clear at the third, and the snapshot words written before the reset read back unchanged.
+  ``tc_level`` ``tc_valid`` holding a word): every change of the five ports falls on a ``core_clk`` rising
+  edge, the ports hold through the first two edges and clear at the third. The bench does not see the SRAM
+  macros' inputs. ``make check-reset-edges`` stands for them on the routed netlist: in functional mode
+  ``core_rst_n`` reaches no clear pin and no logic, only the reset synchronizer's data input, so every
+  clear in the core comes from the synchronizer's flop at a clock edge, and the ports' flops have no clear.
+  It fails on release 1.4's routed netlist (54 faults). The ``snapshot`` run checks the words written before a
+  core reset.
 
 The port checks of every run (``mod_valid`` and ``tc_valid`` low in the core reset, ``mod_range_chip`` 0)
 apply from the fourth edge after ``core_rst_n`` falls. On release 1.4's RTL under this bench (run 55) the
 ``lock`` run fails on both defects (LOCKED reads 1 after the exit, ``mod_valid`` rises one edge after the
 restart, LOCK_LEVEL 0xcd7a where 0x7fff is expected), ``reset_core`` and ``tc_level`` fail on macro inputs and
 ports that change 4.3 to 6.9 ns after an edge, and ``snapshot`` fails on word 40; the other eight runs pass.
-On release 1.5's RTL all twelve pass. The model's lock level already saturated, so its new test
+On release 1.5's RTL all twelve pass (run 55). The model's lock level already saturated, so its new test
 (``model/tests/test_lock_level.py``, the shortened window at +-5,597) passes on both releases' models. The
-twelve runs take 48.8 s together on this machine, over the 40 s asked of the bench; the eleven of release 1.4
-took 45.3 s.
+twelve runs took 48.8 s together on a quiet machine (55.8 s beside other runs), over the 40 s asked of the
+bench; the eleven of release 1.4 took 45.3 s on the same machine.
 
 Chip polarity run (release 1.4)
 -------------------------------

@@ -86,6 +86,15 @@ eco3-check-patch-fails: $(ECO3_BUILD)/final.odb
 	checks/expect_miss eco_changes_unexpected $(ECO3_PATCH_CHECK) --old $(ECO_BUILD)/final.v \
 	  --expect $(ECO3_BUILD)/patch_check_bad/no_changes.txt --out $(ECO3_BUILD)/patch_check_bad
 
+# The core reset at clock edges on the routed netlist: core_rst_n reaches no clear pin in functional mode, only
+# the synchronizer's data input, and the ports' flops have no clear. The bad input is release 1.4's netlist.
+.PHONY: check-reset-edges check-reset-edges-fails
+check-reset-edges: $(ECO3_BUILD)/final.odb
+	$(PYTHON) checks/reset_edges.py --netlist $(ECO3_BUILD)/final.v
+
+check-reset-edges-fails: $(ECO_BUILD)/final.odb
+	checks/expect_miss reset_edge_faults $(PYTHON) checks/reset_edges.py --netlist $(ECO_BUILD)/final.v
+
 # The project's checks on release 1.5's layout, with release 1.4's used spares as functional cells
 ECO3_CHECKS = ROUTED_NETLIST=$(ECO3_BUILD)/final.v SCAN_CHAINS=$(ECO3_BUILD)/scan_chains.txt \
   ROUTED_DEF=$(ECO3_BUILD)/final.def USED_SPARES=$(ECO_BUILD)/used_spares.txt CHECKS_BUILD=$(ECO3_BUILD)/checks \
@@ -97,11 +106,11 @@ ECO3_SIDE_LOG = $(ECO3_BUILD)/signoff_side.log
 
 .PHONY: eco3-checks eco3-checks-fails signoff-eco3 eco3-picture
 eco3-checks: $(ECO3_BUILD)/final.gds
-	$(MAKE) --no-print-directory checks eco3-check-patch $(ECO3_CHECKS)
+	$(MAKE) --no-print-directory checks eco3-check-patch check-reset-edges $(ECO3_CHECKS)
 
 eco3-checks-fails: $(ECO3_BUILD)/final.gds
 	$(MAKE) --no-print-directory check-scan-shift-fails check-gating-fails check-spares-fails \
-	  eco3-check-patch-fails $(ECO3_CHECKS)
+	  eco3-check-patch-fails check-reset-edges-fails $(ECO3_CHECKS)
 
 # Release 1.5's sign-off: its own configuration with the standby run's power and the IR drop at the sparser
 # chip feed beside it, then the project's checks and the hand-off views

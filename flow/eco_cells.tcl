@@ -201,8 +201,25 @@ proc leaf_centre {leaf} {
   return [list [median $xs] [median $ys]]
 }
 
+# Middle of the registers that a clock net reaches
+proc sink_centre {net} {
+  set xs {}
+  set ys {}
+  foreach leaf [clock_leaves $net 0] {
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} { continue }
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [list [median $xs] [median $ys]]
+}
+
 set anchored [dict create]
 set clock_taps [dict create]
+set clock_centres [dict create]
 set clock_report {}
 foreach sink $clock_sinks {
   lassign $sink name pin source
@@ -234,7 +251,10 @@ foreach sink $clock_sinks {
     lappend clock_report "$name on [$best getName] of $source"
     continue
   }
-  # A net of buffers alone gets a buffer of the tree's own kind for the new registers, by their logic
+  # A net of buffers alone gets a buffer of the tree's own kind for the new registers, by the registers that it
+  # reaches, so that the gate's registers stay within one leaf's span
+  if {![dict exists $clock_centres [$best getName]]} { dict set clock_centres [$best getName] [sink_centre $best] }
+  set centre [dict get $clock_centres [$best getName]]
   if {![dict exists $clock_taps [$best getName]]} {
     set master {}
     foreach iterm [$best getITerms] {
@@ -246,14 +266,14 @@ foreach sink $clock_sinks {
     [$tap findITerm A] connect $best
     [$tap findITerm X] connect $tap_net
     lappend new_cells $tap
-    dict set neighbours $tap [list [list $logic] {}]
-    dict set anchored $tap $logic
+    dict set neighbours $tap [list [list $centre] {}]
+    dict set anchored $tap $centre
     dict set clock_taps [$best getName] $tap_net
     touch $best
   }
   set tap_net [dict get $clock_taps [$best getName]]
   [$inst findITerm $pin] connect $tap_net
-  dict set anchored $inst $logic
+  dict set anchored $inst $centre
   lappend clock_report "$name on [$tap_net getName], a new buffer on [$best getName] of $source"
 }
 foreach line $clock_report { puts "eco: clock $line" }

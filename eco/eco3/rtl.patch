@@ -21,7 +21,7 @@ diff -ruN a/rtl/axi_regs.sv b/rtl/axi_regs.sv
  endmodule
 diff -ruN a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
 --- a/rtl/carrier_loop.sv	2026-12-23 16:02:23.730868132 +0000
-+++ b/rtl/carrier_loop.sv	2026-12-23 16:39:28.892748186 +0000
++++ b/rtl/carrier_loop.sv	2026-12-23 18:01:56.056062422 +0000
 @@ -26,7 +26,7 @@
      output logic [31:0] correction,
      output logic        locked,
@@ -89,6 +89,31 @@ diff -ruN a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
      assign threshold_set = {1'b0, lock_threshold};
      assign threshold_keep = {2'b0, lock_threshold[15:1]};
  
+@@ -339,7 +361,7 @@
+ 
+     // Each correction belongs to the sample seen seven clocks earlier, so F takes it on the eighth edge
+     // after the CIC output register took that sample. The check starts seven clocks after a reset.
+-    assert property (@(posedge clk) disable iff (!rst_n)
++    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+         (check_clocks == 3'd7) |-> (correction_valid == ($past(bb_valid, 7) && $past(loop_enable))));
+ 
+ endmodule
+diff -ruN a/rtl/correlator_dump.sv b/rtl/correlator_dump.sv
+--- a/rtl/correlator_dump.sv	2026-12-23 16:02:23.731637152 +0000
++++ b/rtl/correlator_dump.sv	2026-12-23 18:01:56.055444896 +0000
+@@ -303,8 +303,10 @@
+             end
+         end
+ 
+-        // the window only reads the bank that software owns, which the dump engine never touches
+-        assert property (@(posedge clk) disable iff (!rst_n) !((port_read[b] | port_write[b]) & port_window[b]));
++        // The window only reads the bank that software owns, which the dump engine never touches. The core
++        // reset is unknown for the two edges after power-up that it takes to assert, so the check waits for it.
++        assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++            !((port_read[b] | port_write[b]) & port_window[b]));
+     end
+ 
+     assign corr0_men = port_men[0];
 diff -ruN a/rtl/ranging_code.sv b/rtl/ranging_code.sv
 --- a/rtl/ranging_code.sv	2026-12-23 16:02:23.731318946 +0000
 +++ b/rtl/ranging_code.sv	2026-12-23 16:02:49.436945900 +0000
