@@ -3,6 +3,130 @@ Releases
 
 Releases are named by their commit, since the history carries no tags.
 
+Release 1.5
+-----------
+
+Release 1.5 is the block ``xpdr`` at commit 5ed38c7, an ECO with new cells on release 1.4's routed
+database. It mends four defects of release 1.4's RTL and adds no feature; ports, registers and the map version
+(0x0003) stay as they were.
+
+* A standby exit with CTRL.RX_EN clear left the lock detector unrestarted: ``lock_restart`` lasted one core
+  clock while ``rx_clk`` was stopped, so LOCKED stayed 1 and ``mod_valid`` rose about 8 clocks after RX_EN
+  was set again, on the lock decided before standby. ``lock_restart`` now holds until an edge reaches
+  ``rx_clk``, and the lock flag that the registers, LOCK_CHANGE and the turnaround see reads 0 while it
+  holds. The same holds for an exit caused by an AXI reset.
+* A lock window shortened while it ran wrapped LOCK_LEVEL to 16 bits. The overflow and the sign are now
+  registered beside the level (two new registers of the carrier loop), and the level reads 32,767 or
+  -32,768. The reference model already saturated.
+* A core reset cleared the inputs of the SRAM macros between clock edges. The core reset now asserts at
+  ``core_clk`` edges as it is released: its synchronizer samples ``core_rst_n`` at its data input.
+* The ports' flops (``mod_freq_word``, ``mod_valid``, ``mod_range_chip``, ``tc_data``, ``tc_valid``) cleared
+  asynchronously. They now clear at the edge after the core reset asserts, through their data input, so
+  ``mod_valid`` and ``tc_valid`` fall at the third ``core_clk`` edge after ``core_rst_n`` falls.
+
+The change is a set of patches in ``eco/eco3/`` on top of release 1.4's in ``eco/``, applied to a copy by
+``make eco3-src``. ``flow/eco_patch.py`` compares the patched copy's synthesis with release 1.4's routed netlist
+and gives 74 changed and 2 new registers and 7 clock gates with a new enable (``eco/eco3/changes.txt``), for
+a patch of 519 cells. The spare islands hold 11 gates each, and the patch reaches from the carrier loop and
+the register block to the FIFO and the turnaround, so the spares could not carry it: ``flow/eco_cells.tcl``
+adds cells instead. The patch's cells are placed by the logic that they join and legalized with every start
+cell locked, six more tie cells keep the tie nets within the fanout limit, a ``buf_2`` of the tree's kind
+clocks the two new registers from lock_level's gate, and the new registers join scan chains 0 and 1. Timing
+repair with every start cell marked don't-touch then sized the new cells and buffered their nets, and the
+router's incremental run routed the changed nets. 911 cells were added (519 of the patch, 6 ties, the clock
+buffer and 385 from the repair); no start cell was removed or resized. One was moved: ``load_slew4663``, a
+buffer behind a tie cell, by one site (0.96 um), by the repair's tie handling (RSZ-9912) despite its
+don't-touch mark. 1,983 nets were routed again. Every mask changes. Release 1.4's spare stages still build
+the start database; the used spares of release 1.4 stay functional, and all 60 free spare flops and 1,013
+free spare gates stay free.
+
+Saturating at the level register's input had added about 2.5 ns to the block's critical path (LOCK_WINDOW
+through the shifter), so the level register and its path stay as they were and the flags sit beside it.
+
+Signed off by run 56 (``make signoff`` at 5ed38c7: SIGNOFF PASS with 31 checks, every project check and the
+views passing), from a clean checkout, with record run 57 (76ef80e). Run 58 (``signoff run
+signoff/xpdr_eco3.toml --release`` from a clean checkout of 5ed38c7) passed every check but the planted
+faults, which were still running when this page was written. The run record "Runs 55 to 59: release 1.5" gives the path to the layout.
+
+.. image:: xpdr_eco3_layout.png
+   :width: 640
+   :alt: routed layout of release 1.5 with the new cells marked
+
+The picture is release 1.5's routed layout (``make eco3-picture`` on the layout of runs 56 to 58): the SRAMs
+framed in blue and the 911 new cells in red, most of them between the carrier loop and the register block.
+
+Figures
+~~~~~~~
+
+.. list-table:: Release 1.4 and release 1.5
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (runs 45, 49 and 50)
+     - release 1.5 (runs 56 to 58)
+   * - cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     - 911, 0, 1, 0 (the sign-off's frozen figures)
+   * - nets routed again
+     - 36
+     - 1,983
+   * - worst setup slack, slow corner
+     - +0.411 ns
+     - +0.243 ns (``tc_ready`` into the FIFO output register's clock gate)
+   * - worst hold slack, fast corner
+     - +0.049 ns
+     - +0.049 ns (the same path)
+   * - workload power, typical (goal 47.0 mW)
+     - 46.21 mW
+     - 46.27 mW
+   * - mean register arrival, slow (goal 1.8 ns)
+     - 1.736 / 1.597 ns; sign-off 1.7992 / 1.5963 ns
+     - 1.745 ns (``core_clk``), 1.597 ns (``axi_clk``); sign-off 1.8091 / 1.5965 ns
+   * - clock slew at register pins, port skew
+     - 126.7 ps, 0.341 ns
+     - 126.8 ps, 0.346 ns
+   * - IR drop, 100 um feed
+     - 0.095%
+     - 0.095% (1.14 mV)
+   * - DRC, LVS, antennas
+     - clean
+     - clean (the sign-off's main deck, LVS and antenna check)
+   * - bench, coverage
+     - 11 runs; 98.8% lines, 97.1% branches
+     - 12 runs with ``lock``, on the RTL and both netlists; 98.8% lines, 97.1% branches
+   * - mutants
+     - 30 of 30, 18 of 20 (survivors 91 and 108, proved)
+     - 29 of 30, 18 of 20 (survivors 5, 91 and 108)
+   * - scan
+     - 8 chains, 8,045 flops
+     - 8 chains, 8,047 flops
+   * - size
+     - 47,744 placed cells
+     - 48,655 placed cells, 918,417 um2
+
+What was not run or is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The sign-off's own mean clock arrival of ``core_clk`` is 1.8091 ns, 9.1 ps over the 1.8 ns goal (it was
+  1.7992 ns); the project's check, which the goal is measured by, reads 1.745 ns from the flow's
+  report. The 10 ps came with the ECO; the router's incremental run routed 299 nets beyond those that the
+  stage changed, and we have not split the rise between clock wires and extraction.
+* Mutant 5 of the all-logic draw survives: SNAP0's clock taken from the inverted core gated clock. The bench
+  never accesses a snapshot SRAM in two clocks in a row, where the half-cycle shift would show, and no better
+  test or proof was written in this release.
+* The bench's twelve runs take 48.8 s together, over the 40 s asked; release 1.4's eleven took 45.3 s.
+* The bench does not see the SRAM macros' inputs (the sign-off refuses a bench that reaches inside the
+  design); ``make check-reset-edges`` covers them structurally on the routed netlist.
+* The paths from the reset synchronizer through the clear pins to the SRAM inputs are bounded only by the
+  recovery and removal checks at the clear pins: the sign-off times no path through a clear arc.
+* Release 1.4's open items stand but J1 (a metal-only release could not move the hold cell; this release
+  left that path as it was too) and the ranging page's full clock leaves, which stand unchanged.
+
+Release 1.4's scripts and checks that release 1.5 does not need, its sign-off configuration
+``signoff/xpdr_eco2.toml`` with its faults, the wrong-RTL variants (``make eco-bench-variants``), ``make
+eco-checks`` with the mask and scope checks, and release 1.3's sign-off, stay in the tree outside ``make
+signoff`` and CI; ``make signoff-release14`` runs them as ``make signoff`` did at commit cc7be37.
+
 Release 1.4
 -----------
 
