@@ -44,9 +44,8 @@ Saturating at the level register's input had added about 2.5 ns to the block's c
 through the shifter), so the level register and its path stay as they were and the flags sit beside it.
 
 Signed off by run 56 (``make signoff`` at 5ed38c7: SIGNOFF PASS with 31 checks, every project check and the
-views passing), from a clean checkout, with record run 57 (76ef80e). Run 58 (``signoff run
-signoff/xpdr_eco3.toml --release`` from a clean checkout of 5ed38c7) passed every check but the planted
-faults, which were still running when this page was written. The run record "Runs 55 to 59: release 1.5" gives the path to the layout.
+views passing) and run 58 (``signoff run signoff/xpdr_eco3.toml --release`` at 5ed38c7: SIGNOFF PASS with 32
+checks, the four planted faults caught), both from clean checkouts, with record run 57 (76ef80e). The run record "Runs 55 to 59: release 1.5" gives the path to the layout.
 
 .. image:: xpdr_eco3_layout.png
    :width: 640

@@ -105,9 +105,15 @@ Run 58: the release bars
 ------------------------
 
 ``make eco3-gds THREADS=6`` and ``signoff run signoff/xpdr_eco3.toml --release -j 6`` in a fresh clone of 5ed38c7
-with an empty build folder and an empty home folder, beside run 56. By the time of this record's first
-commit it had passed every check but the planted faults, which were still running, and its goals and record
-(21 of 21 figures within 2% of run 57's).
+with an empty build folder and an empty home folder (about 100 minutes beside run 56) ended in SIGNOFF PASS
+with 32 checks. The four planted faults were each caught by the named run, and the 21 recorded figures lay
+within 2% of run 57's. ``58_release_report.txt`` holds the run's check lines.
+
+.. code-block:: text
+
+   PASS  faults       4 of 4 items passed, 919 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS xpdr-eco3: 32 passed; not applicable: rebuilt, levels
 
 Run 59: landing checks
 ----------------------
