@@ -43,8 +43,9 @@ register's path as it was, took the patch to 519 cells: the lock decision and th
 
 A sign-off probe of that layout (``--only`` on everything but the bench, coverage, mutants and faults)
 passed but for the core reset's crossing entry, which still named the synchronizer's second flop (mended).
-The sign-off's design check then refused the patched bench's watch of the SRAM macros' pins (53 places inside
-the design); the bench now watches the ports alone, and ``checks/reset_edges.py`` covers the SRAM inputs on
+At 02319a6 the first record run and the first ``make signoff`` from a clean clone (run 56a, both stopped)
+failed the sign-off's design check, which refused the patched bench's watch of the SRAM macros' pins (53
+places inside the design); the bench now watches the ports alone, and ``checks/reset_edges.py`` covers the SRAM inputs on
 the routed netlist (0 faults on release 1.5's, 54 on release 1.4's). The four-state check of the RTL stopped on
 the dump engine's assertion while the core reset was still unknown after power-up; the two assertions of the
 patch now wait for it.
@@ -98,8 +99,9 @@ A fresh clone of 5ed38c7 with an empty build folder and an empty home folder, ``
    FIGURE ir_drop_pct_200um 0.098
 
 Release 1.4's DEF (md5 ``281e00f6...``) came out equal to runs 49 to 53, and release 1.5's DEF (md5
-``ff86f821...``) equal to the record run's and run 58's. An earlier start of this run was stopped: a
-process of a stopped run had written into its sign-off folder, which the sign-off refused.
+``ff86f821...``) equal to the record run's and run 58's. An earlier start at 48c6c7a (run 56b) ended in
+SIGNOFF ERROR: a process left from run 56a had written into its sign-off folder, which the sign-off refused.
+It was started again at 5ed38c7 in fresh folders.
 
 Run 58: the release bars
 ------------------------
@@ -107,7 +109,9 @@ Run 58: the release bars
 ``make eco3-gds THREADS=6`` and ``signoff run signoff/xpdr_eco3.toml --release -j 6`` in a fresh clone of 5ed38c7
 with an empty build folder and an empty home folder (about 100 minutes beside run 56) ended in SIGNOFF PASS
 with 32 checks. The four planted faults were each caught by the named run, and the 21 recorded figures lay
-within 2% of run 57's. ``58_release_report.txt`` holds the run's check lines.
+within 2% of run 57's. ``58_release_report.txt`` holds the run's check lines and ``58_worst_paths.txt`` its
+worst data setup path (``tc_ready`` into the FIFO output register's clock gate, +0.243 ns at the slow corner)
+and worst data hold path (+0.049 ns at the fast corner, the same as release 1.4's).
 
 .. code-block:: text
 

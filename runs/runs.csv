@@ -78,6 +78,8 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc_count,cell_
 53_release14_extras,2026-12-22,4bee603,sign-off,,,,,56,,"release 1.4's GDS: stricter antenna deck 0 markers; straps fed at their ends 0.227% (release 1.3's layout the same); full DRC deck set: main and extra rules 0 markers, 56 minimum-density markers in 12 rules (no fill)",52_53_release14_checks.rst
 54_ci_landing,2026-12-23,2569c19,placement,,,,,,,"landing checks (.ci/run) from a clean clone with an empty home: 14 of 14 pass in 36 minutes on a quiet machine, over the about 20 minutes asked (bf2c4ed 37 and 4bee603 34 minutes beside other runs)",52_53_release14_checks.rst
 55_release15_trials,2026-12-23,76ef80e,sign-off,0.243,0.00,0.049,,0,918417,"release 1.5's ECO stage from a 472-cell patch at -3.19 ns to 911 new cells at +0.243 ns; the patched bench fails lock, reset_core, tc_level and snapshot on release 1.4's RTL and passes all twelve runs on release 1.5's",55_59_release15.rst
+56a_release15_bench_refused,2026-12-23,02319a6,sign-off,,,,,,,"make signoff from a clean clone and signoff --record: the design check failed on 53 places where the patched bench reached inside the design (the SRAM pins); both stopped, the bench mended in 76ef80e",55_59_release15.rst
+56b_release15_signoff_error,2026-12-23,48c6c7a,sign-off,,,,,,,"make signoff from a clean clone: SIGNOFF ERROR, a leftover process of run 56a had written into the sign-off folder; started again as run 56 at 5ed38c7",55_59_release15.rst
 56_release15_signoff,2026-12-23,5ed38c7,sign-off,0.243,0.00,0.049,,0,918417,"release 1.5: make signoff on a clean checkout, SIGNOFF PASS for xpdr-eco3 (31 checks), every project check and the views pass; DEF equal to runs 57 and 58",55_59_release15.rst
 57_release15_record,2026-12-23,76ef80e,sign-off,0.243,0.00,0.049,,0,918417,"release 1.5: signoff run signoff/xpdr_eco3.toml --record, 29 checks passed, goals failed on the one moved start cell (allowed from 48c6c7a); 46.27 mW, 911 cells added",55_59_release15.rst
 58_release15_bars,2026-12-23,5ed38c7,sign-off,0.243,0.00,0.049,,0,918417,"release 1.5: signoff run signoff/xpdr_eco3.toml --release on a clean checkout, SIGNOFF PASS, 32 checks, 4 of 4 faults caught, record 21 of 21",55_59_release15.rst
