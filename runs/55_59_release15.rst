@@ -1,4 +1,4 @@
-Runs 55 to 59: release 1.5
+Runs 55 to 60: release 1.5
 ==========================
 
 Release 1.5 mends four defects of release 1.4's RTL (the standby exit's lock restart lost while ``rx_clk``
@@ -125,6 +125,9 @@ Run 59: landing checks
 ``.ci/run`` from a fresh clone of 76ef80e with an empty build folder and an empty home folder passed 14 of 14
 in 1,233 s (20.5 minutes), beside runs 56 and 57. Release 1.5's lock, design and bench step took 1,189 s
 beside the other steps.
+
+After the last records, ``.ci/run`` from a fresh clone of 2322a12 (run 60, the picture, records and pages
+changed since 76ef80e) passed 14 of 14 in 1,093 s (18.2 minutes) on a quiet machine.
 
 What was not run
 ----------------

@@ -84,3 +84,4 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc_count,cell_
 57_release15_record,2026-12-23,76ef80e,sign-off,0.243,0.00,0.049,,0,918417,"release 1.5: signoff run signoff/xpdr_eco3.toml --record, 29 checks passed, goals failed on the one moved start cell (allowed from 48c6c7a); 46.27 mW, 911 cells added",55_59_release15.rst
 58_release15_bars,2026-12-23,5ed38c7,sign-off,0.243,0.00,0.049,,0,918417,"release 1.5: signoff run signoff/xpdr_eco3.toml --release on a clean checkout, SIGNOFF PASS, 32 checks, 4 of 4 faults caught, record 21 of 21",55_59_release15.rst
 59_ci_landing,2026-12-23,76ef80e,placement,,,,,,,"landing checks (.ci/run) from a clean clone with an empty home: 14 of 14 pass in 20.5 minutes beside two sign-off runs",55_59_release15.rst
+60_ci_landing,2026-12-23,2322a12,placement,,,,,,,"landing checks (.ci/run) from a clean clone with an empty home: 14 of 14 pass in 18.2 minutes on a quiet machine",55_59_release15.rst
