@@ -45,7 +45,7 @@ through the shifter), so the level register and its path stay as they were and t
 
 Signed off by run 56 (``make signoff`` at 5ed38c7: SIGNOFF PASS with 31 checks, every project check and the
 views passing) and run 58 (``signoff run signoff/xpdr_eco3.toml --release`` at 5ed38c7: SIGNOFF PASS with 32
-checks, the four planted faults caught), both from clean checkouts, with record run 57 (76ef80e). The run record "Runs 55 to 59: release 1.5" gives the path to the layout.
+checks, the four planted faults caught), both from clean checkouts, with record run 57 (76ef80e). The run record "Runs 55 to 60: release 1.5" gives the path to the layout.
 
 .. image:: xpdr_eco3_layout.png
    :width: 640
