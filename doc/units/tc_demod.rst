@@ -159,8 +159,9 @@ Performance
 -----------
 
 ``model/tests/test_tc.py`` runs the model on random bits at both subcarriers and at 4000, 2000 and 500 bit/s
-with white noise at Eb/N0 = 10 dB, a subcarrier phase of 1.1 rad, a bit offset of 0.37 bit and 30 ppm of
-frequency offset on subcarrier and bit rate, with the recommended gains.
+with white noise at Eb/N0 = 10 dB, a subcarrier phase of 1.1 rad, a bit offset of 0.37 bit (the first bit
+starts 0.37 bit after the first sample) and 30 ppm of frequency offset on subcarrier and bit rate, with the
+recommended gains.
 
 .. list-table:: Settling time (bits to bit lock) and errors after lock, 120 bits, Eb/N0 10 dB
    :header-rows: 1
@@ -186,10 +187,11 @@ frequency offset on subcarrier and bit rate, with the recommended gains.
      - 25
      - 30
 
-Every case in the table locks within 30 bits. Noise-free at the same conditions, lock takes 10 to 21 bits,
-depending on the start. At 16 kHz and 2000 bit/s with 6,800 LSB of subcarrier on ``bb_q``, a subcarrier
-phase of 6.150 rad and a bit offset of 0.946 bit, noise-free, Costas lock comes after 1 bit and bit lock
-after 47 bits. The arm amplitude is normalized, so the same gains work from about 300 to 12,000 LSB of
+Every case in the table locks within 30 bits. Noise-free at the same conditions, bit lock comes after 2
+to 8 bits over 12 random bit patterns per case (``test_noise_free_lock``). At 16 kHz and 2000 bit/s
+with 6,800 LSB of subcarrier on ``bb_q``, a subcarrier phase of 6.150 rad and a bit offset of 0.054 bit,
+noise-free, Costas lock comes within the first bit and, for the bits of ``test_slow_lock``, bit lock
+after 46 bits. The arm amplitude is normalized, so the same gains work from about 300 to 12,000 LSB of
 subcarrier amplitude on ``bb_q``.
 
 Verification and implementation

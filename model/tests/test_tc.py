@@ -62,6 +62,38 @@ def test_amplitude_range():
         assert lock <= SETTLING_LIMIT and errors == 0
 
 
+def first_lock(model):
+    return next(index for index, (_, locked, _) in enumerate(model.bits) if locked)
+
+
+def test_noise_free_lock():
+    """The performance table's conditions without noise, 12 random bit patterns per case."""
+    locks = []
+    for subcarrier_16k in (1, 0):
+        for bit_rate_sel in (0, 1, 3):
+            for seed in range(1, 13):
+                sent, model, _ = demodulate(subcarrier_16k, bit_rate_sel, seed, ebn0_db=None)
+                lock = first_lock(model)
+                received = [bit for bit, _, _ in model.bits[lock:]]
+                assert bit_errors(received, list(sent[lock:]))[0] == 0
+                locks.append(lock)
+    print(f"noise-free: bit lock after {min(locks)} to {max(locks)} bits over {len(locks)} runs")
+    assert len(locks) == 72 and max(locks) <= 8
+
+
+def test_slow_lock():
+    """16 kHz, 2000 bit/s, 6,800 LSB, 6.150 rad, first bit 0.054 bit after the first sample, no noise."""
+    sent = np.random.default_rng(1429).integers(0, 2, BITS)
+    samples = telecommand_q(sent, 2000.0, 16000.0, 6800, None, bit_offset=0.054, subcarrier_phase=6.150)
+    model = TcDemod(subcarrier_16k=1, bit_rate_sel=1)
+    model.run(samples)
+    # Costas lock at the first arm sample, a quarter of the first bit
+    assert model.trace[0][2] == 1
+    lock = first_lock(model)
+    received = [bit for bit, _, _ in model.bits[lock:]]
+    assert lock == 46 and bit_errors(received, list(sent[lock:]))[0] == 0
+
+
 def test_words_issued_with_decimated_samples():
     _, _, words = demodulate(0, 1, 4)
     assert words
