@@ -131,3 +131,15 @@ eco3-picture: $(ECO3_BUILD)/final.gds
 	klayout -b -r flow/picture_marked.py -rd gds=$(ECO3_BUILD)/final.gds -rd def=$(ECO3_BUILD)/final.def \
 	  -rd cells=$(ECO3_BUILD)/picture_cells.txt -rd png=doc/xpdr_eco3_layout.png -rd width=640 \
 	  > $(ECO3_BUILD)/picture.log 2>&1 || (tail -5 $(ECO3_BUILD)/picture.log; false)
+
+# Checks run once on release 1.5's GDS, as on the earlier releases': the stricter antenna deck, the IR drop
+# with the straps fed at their ends alone, and the kit's full deck set (extra rules and density), which the
+# routine runs leave out for a block of this size. Each writes its own folder.
+.PHONY: eco3-antenna-strict eco3-ir-ends eco3-drc-full
+eco3-antenna-strict: $(ECO3_BUILD)/final.gds
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ECO3_BUILD)/final.gds \
+	  ANTENNA_BUILD=$(ECO3_BUILD)/antenna_strict
+eco3-ir-ends: $(ECO3_BUILD)/final.gds
+	$(MAKE) --no-print-directory ir-sparse-figure IR_FEED=ends $(ECO3_CHECKS)
+eco3-drc-full: eco3-gds eco3-src
+	signoff run signoff/xpdr_eco3.toml -D decks=full --only drc -j $(THREADS) --out $(ECO3_BUILD)/drc_full

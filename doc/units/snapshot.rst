@@ -75,8 +75,13 @@ Reset
 -----
 
 A reset stops a capture at the clock edge at which the core reset asserts. ``busy``, ``done_event``,
-``win_done`` and the SRAM controls fall at that edge, and a read in flight is lost without ``win_done``. The SRAMs keep their contents, so words that were written before the
-reset stay readable and the rest keep their old values.
+``win_done`` and the SRAM controls fall at that edge, and a read in flight is lost without ``win_done``. The
+SRAMs keep their contents, so words that were written before the reset stay readable and the rest keep their
+old values.
+
+Standby stops ``core_gclk`` and so pauses a capture. A write command registered at the last edge that the root
+gate passes is performed at the first gated edge after the exit. A core reset in standby clears it first, so
+that word keeps its old value, like every word after it.
 
 Ports
 -----

@@ -77,6 +77,7 @@
       "+test=ranging",
       "+test=registers",
       "+test=snapshot",
+      "+test=snapshot_standby",
       "+test=tc_level",
       "+test=chip_polarity",
       "+test=lock"
