@@ -191,9 +191,16 @@ Runs
        SNAP_DONE interrupt. Then a second capture, stopped by a core reset that asserts between the edge that
        registers the write of SNAP0 word 40 and the edge that performs it, 0.75 of a period after the first.
        All 1,024 samples are then read against the model's baseband stream at the samples that the two
-       starts select: words 0 to 39 of SNAP0 from the second capture, the rest from the first (0 to 40 in release
-1.5's patched bench, whose core reset asserts two edges after ``core_rst_n``, after word 40's write). BUSY is low
-       and SNAP_DONE stays clear after the reset.
+       starts select: words 0 to 39 of SNAP0 from the second capture, the rest from the first (0 to 40 in
+       release 1.5's patched bench, whose core reset asserts two edges after ``core_rst_n``, after word 40's
+       write). BUSY is low and SNAP_DONE stays clear after the reset. In release 1.5's patched bench the
+       case then starts again from the power-on reset, and a third capture is paused by standby: the
+       STANDBY write is handshaken so that the last edge that the root gate passes, the sixth ``core_clk``
+       edge after its retire edge, registers the write of SNAP0 word 24. A core reset in standby (STANDBY
+       reads 0x7 after it), then the exit. All 1,024 samples are read again: words 0 to 23 from the third
+       capture, the rest, word 24 too, as the first part left them, since the reset cleared the command
+       that the SRAM would have performed at the next gated edge. BUSY reads 1 in standby and 0 after the
+       exit.
    * - ``tc_level``
      - The FIFO level interrupt on the six words of one telecommand case, with the decoder holding
        ``tc_ready`` low except for single takes. LEVEL_THRESH written with byte strobes. The first rise onto
@@ -588,6 +595,19 @@ On release 1.5's RTL all twelve pass (run 55). The model's lock level already sa
 (``model/tests/test_lock_level.py``, the shortened window at +-5,597) passes on both releases' models. The
 twelve runs took 48.8 s together on a quiet machine (55.8 s beside other runs), over the 40 s asked of the
 bench; the eleven of release 1.4 took 45.3 s on the same machine.
+
+Mutant 5 of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's draw over all logic left mutant 5 alive in runs 56 to 58: SNAP0's clock pin on the inverted
+core gated clock. Such an SRAM performs each command at the falling edge after the edge that registered it,
+half a clock early. That shows on two accesses to one snapshot SRAM in consecutive clocks, which the
+register port never makes (a window read waits for the answer of the last), and where the root gate stops
+the clock: a write command registered at the last gated edge is then performed before the gate closes,
+where the design performs it only at the first gated edge after the exit, or never, if a core reset in
+standby clears it first. The second part of the ``snapshot`` run builds that case from the interface page's
+standby timing. On a copy of release 1.5's sources with the inverted clock at ``u_snap0`` it fails on word
+24 (samples 48 and 49 hold the third capture's samples), and it passes on release 1.5's RTL (run 62).
 
 Chip polarity run (release 1.4)
 -------------------------------

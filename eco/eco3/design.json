@@ -77,7 +77,6 @@
       "+test=ranging",
       "+test=registers",
       "+test=snapshot",
-      "+test=snapshot_standby",
       "+test=tc_level",
       "+test=chip_polarity",
       "+test=lock"

@@ -1,6 +1,6 @@
 diff -ruN a/tb/adc_driver.sv b/tb/adc_driver.sv
---- a/tb/adc_driver.sv	2026-12-24 01:23:46.040435211 +0000
-+++ b/tb/adc_driver.sv	2026-12-24 01:23:46.045355395 +0000
+--- a/tb/adc_driver.sv	2026-12-24 02:39:48.253448064 +0000
++++ b/tb/adc_driver.sv	2026-12-24 02:39:48.256688693 +0000
 @@ -106,12 +106,38 @@
      tone = 1;
    endtask
@@ -49,8 +49,8 @@ diff -ruN a/tb/adc_driver.sv b/tb/adc_driver.sv
  
    function automatic longint samples_played();
 diff -ruN a/tb/decoder_model.sv b/tb/decoder_model.sv
---- a/tb/decoder_model.sv	2026-12-24 01:23:46.040841021 +0000
-+++ b/tb/decoder_model.sv	2026-12-24 01:23:46.045621543 +0000
+--- a/tb/decoder_model.sv	2026-12-24 02:39:48.253833355 +0000
++++ b/tb/decoder_model.sv	2026-12-24 02:39:48.256927039 +0000
 @@ -43,11 +43,16 @@
      rise_cycles.delete();
    endtask
@@ -70,8 +70,8 @@ diff -ruN a/tb/decoder_model.sv b/tb/decoder_model.sv
          valid_before = 0;
        end else begin
 diff -ruN a/tb/test_chip_polarity.svh b/tb/test_chip_polarity.svh
---- a/tb/test_chip_polarity.svh	2026-12-24 01:23:46.041017772 +0000
-+++ b/tb/test_chip_polarity.svh	2026-12-24 01:23:46.046010422 +0000
+--- a/tb/test_chip_polarity.svh	2026-12-24 02:39:48.253951196 +0000
++++ b/tb/test_chip_polarity.svh	2026-12-24 02:39:48.257266504 +0000
 @@ -479,11 +479,12 @@
    @(posedge core_clk);
    #(period_ns / 4.0);
@@ -90,8 +90,8 @@ diff -ruN a/tb/test_chip_polarity.svh b/tb/test_chip_polarity.svh
      if (mod_range_chip !== 1'b0) wrong++;
    end
 diff -ruN a/tb/test_datapath.svh b/tb/test_datapath.svh
---- a/tb/test_datapath.svh	2026-12-24 01:23:46.041186858 +0000
-+++ b/tb/test_datapath.svh	2026-12-24 01:23:46.046325952 +0000
+--- a/tb/test_datapath.svh	2026-12-24 02:39:48.254017480 +0000
++++ b/tb/test_datapath.svh	2026-12-24 02:39:48.257330885 +0000
 @@ -378,9 +378,10 @@
    return sample_data[position];
  endfunction
@@ -115,55 +115,50 @@ diff -ruN a/tb/test_datapath.svh b/tb/test_datapath.svh
        expected = model_sample(second_index + k);
      end else begin
        expected = model_sample(first_index + k);
-@@ -458,10 +459,98 @@
+@@ -458,8 +459,93 @@
      end
    end
    checks++;
 -  $display("%s: captures from baseband samples %0d and %0d, the second stopped at word %0d, %0d of 1024 samples differ",
 +  $display("%s: captures from baseband samples %0d and %0d, the second stopped after word %0d, %0d of 1024 samples differ",
             test, first_index, second_index, SNAP_RESET_WORD, wrong);
- endtask
- 
-+// Run snapshot_standby: a capture paused by standby at the sample edge of one SNAP0 word's odd sample, and
-+// a core reset in standby. The write command of that word is registered at the last edge that the root gate
-+// passes, and the SRAM would perform it at the next gated edge; the reset clears the command first, so the
-+// word keeps its old value. The root gate stops the seventh core_clk edge after the retire edge of the
-+// REQ = 1 write, which comes one axi_clk cycle (two core edges) after its handshake edge.
++
++  snapshot_standby(first_index, second_index, SNAP_RESET_WORD + 1);
++endtask
++
++// Second part of the snapshot run: a capture paused by standby at the sample edge of one SNAP0 word's odd
++// sample, and a core reset in standby. The write command of that word is registered at the last edge that
++// the root gate passes, and the SRAM would perform it at the next gated edge; the reset clears the command
++// first, so the word keeps its old value. The root gate stops the seventh core_clk edge after the retire
++// edge of the REQ = 1 write, which comes one axi_clk cycle (two core edges) after its handshake edge. The
++// case starts again from the power-on reset, so that its baseband stream applies; the SRAMs keep the words
++// of the first part, whose captures started at old_second (words up to old_words - 1) and old_first.
 +localparam int SNAP_STANDBY_WORD = 24;
 +localparam int STANDBY_RETIRE_TO_LAST_GATED = 6;
 +
-+task automatic test_snapshot_standby();
++task automatic snapshot_standby(input int old_first, input int old_second, input int old_words);
 +  logic [31:0] data;
 +  logic [31:0] expected;
 +  logic [1:0] resp;
 +  longint handshake_cycle;
 +  longint command_edge;
 +  longint request_handshake;
-+  int first_index;
-+  int second_index;
++  int third_index;
 +  int wrong;
 +
-+  watchdog_us = 1500.0;
 +  start_case("snapshot", 32'h1 << IRQ_SNAP_DONE);
-+
-+  // A whole capture, so that every word holds known samples
 +  wait_model_clock(header_value(H_SNAP_AFTER));
-+  reg_write(REG_SNAP_CTRL, 32'h1, resp, handshake_cycle);
-+  check(resp === RESP_OKAY, "SNAP_CTRL write not OKAY");
-+  first_index = capture_first_index(handshake_cycle);
-+  wait_irq(8 * 1100, "snapshot done");
-+  clear_irq(IRQ_SNAP_DONE);
 +
-+  // A second capture; the standby request is handshaken so that the last gated edge is the command edge of
-+  // word SNAP_STANDBY_WORD
++  // A capture; the standby request is handshaken so that the last gated edge is the command edge of word
++  // SNAP_STANDBY_WORD
 +  reg_write(REG_SNAP_CTRL, 32'h1, resp, handshake_cycle);
-+  check(resp === RESP_OKAY, "second SNAP_CTRL write not OKAY");
-+  second_index = capture_first_index(handshake_cycle);
-+  command_edge = edge0 + longint'(header_value(H_FIRST_SAMPLE)) + 8 * (second_index + 2 * SNAP_STANDBY_WORD + 1) + 1;
++  check(resp === RESP_OKAY, "third SNAP_CTRL write not OKAY");
++  third_index = capture_first_index(handshake_cycle);
++  command_edge = edge0 + longint'(header_value(H_FIRST_SAMPLE)) + 8 * (third_index + 2 * SNAP_STANDBY_WORD + 1) + 1;
 +  request_handshake = command_edge - STANDBY_RETIRE_TO_LAST_GATED - 2;
-+  check(request_handshake > core_cycle + 16, "second capture started too late for its standby request");
-+  if (model_sample(second_index + 2 * SNAP_STANDBY_WORD + 1) === 32'hxxxx_xxxx) begin
-+    fail("snapshot case does not hold the samples of the second capture");
++  check(request_handshake > core_cycle + 16, "third capture started too late for its standby request");
++  if (model_sample(third_index + 2 * SNAP_STANDBY_WORD + 1) === 32'hxxxx_xxxx) begin
++    fail("snapshot case does not hold the samples of the third capture");
 +  end
 +  while (core_cycle < request_handshake) @(posedge core_clk);
 +  reg_write(REG_STANDBY, 32'h1 << STANDBY_REQ, resp, handshake_cycle);
@@ -186,15 +181,17 @@ diff -ruN a/tb/test_datapath.svh b/tb/test_datapath.svh
 +  poll(REG_STANDBY, 32'h1 << STANDBY_ACK, 32'h0, 64, "standby exit");
 +  read_expect(REG_SNAP_STATUS, 32'h0, 32'h1);
 +
-+  // Every sample: the second capture's below the word whose command the reset cleared, the first capture's
-+  // from that word on
++  // Every sample: this capture's below the word whose command the reset cleared, the first part's from that
++  // word on
 +  wrong = 0;
 +  for (int k = 0; k < 1024; k++) begin
 +    reg_read(WIN_SNAP + 16'(4 * k), data, resp);
 +    if (k < 2 * SNAP_STANDBY_WORD) begin
-+      expected = model_sample(second_index + k);
++      expected = model_sample(third_index + k);
++    end else if (k < 2 * old_words) begin
++      expected = model_sample(old_second + k);
 +    end else begin
-+      expected = model_sample(first_index + k);
++      expected = model_sample(old_first + k);
 +    end
 +    if ($isunknown(expected)) begin
 +      fail("snapshot case does not hold the samples of this capture");
@@ -208,16 +205,14 @@ diff -ruN a/tb/test_datapath.svh b/tb/test_datapath.svh
 +    end
 +  end
 +  checks++;
-+  $display("%s: captures from baseband samples %0d and %0d, the second paused by standby at word %0d, %0d of 1024 samples differ",
-+           test, first_index, second_index, SNAP_STANDBY_WORD, wrong);
-+endtask
-+
++  $display("%s: a third capture from baseband sample %0d paused by standby at word %0d, %0d of 1024 samples differ",
++           test, third_index, SNAP_STANDBY_WORD, wrong);
+ endtask
+ 
  // One telecommand segment from reset; the decoder holds tc_ready low until `queued` words wait, then follows
- // its pattern. With `one_more`, it stays low until the next word beyond the case's is queued as well, so that
- // a word read from the SRAM finds both output registers full.
 diff -ruN a/tb/test_lock.svh b/tb/test_lock.svh
 --- a/tb/test_lock.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/test_lock.svh	2026-12-24 01:23:46.046191190 +0000
++++ b/tb/test_lock.svh	2026-12-24 02:39:48.257386629 +0000
 @@ -0,0 +1,218 @@
 +// Run lock: the lock detector restarted by a standby exit, and the level of a window shortened while it runs
 +
@@ -438,8 +433,8 @@ diff -ruN a/tb/test_lock.svh b/tb/test_lock.svh
 +  lock_window_shortened(-700, "negative level");
 +endtask
 diff -ruN a/tb/test_resets.svh b/tb/test_resets.svh
---- a/tb/test_resets.svh	2026-12-24 01:23:46.041479397 +0000
-+++ b/tb/test_resets.svh	2026-12-24 01:23:46.046979516 +0000
+--- a/tb/test_resets.svh	2026-12-24 02:39:48.254164365 +0000
++++ b/tb/test_resets.svh	2026-12-24 02:39:48.257764587 +0000
 @@ -275,4 +275,88 @@
    read_ok(WIN_CORR, data);
    core_clocks(400);
@@ -530,8 +525,8 @@ diff -ruN a/tb/test_resets.svh b/tb/test_resets.svh
 +  read_expect(REG_SNAP_STATUS, 32'h0, 32'h1);
  endtask
 diff -ruN a/tb/test_tc_level.svh b/tb/test_tc_level.svh
---- a/tb/test_tc_level.svh	2026-12-24 01:23:46.041797132 +0000
-+++ b/tb/test_tc_level.svh	2026-12-24 01:23:46.046469301 +0000
+--- a/tb/test_tc_level.svh	2026-12-24 02:39:48.254370621 +0000
++++ b/tb/test_tc_level.svh	2026-12-24 02:39:48.257498359 +0000
 @@ -345,14 +345,8 @@
  
    write_threshold(2);
@@ -550,8 +545,8 @@ diff -ruN a/tb/test_tc_level.svh b/tb/test_tc_level.svh
    expect_level(0, "after the core reset");
    expect_tc_level(1, "after the core reset");
 diff -ruN a/tb/xpdr_tb.sv b/tb/xpdr_tb.sv
---- a/tb/xpdr_tb.sv	2026-12-24 01:23:46.041322412 +0000
-+++ b/tb/xpdr_tb.sv	2026-12-24 01:23:46.046799810 +0000
+--- a/tb/xpdr_tb.sv	2026-12-24 02:39:48.254071321 +0000
++++ b/tb/xpdr_tb.sv	2026-12-24 02:39:48.257607593 +0000
 @@ -192,12 +192,16 @@
    `include "test_datapath.svh"
    `include "test_tc_level.svh"
@@ -571,11 +566,8 @@ diff -ruN a/tb/xpdr_tb.sv b/tb/xpdr_tb.sv
        fail("mod_valid high while the core is in reset");
      end
    end
-@@ -255,8 +259,10 @@
-       "ranging":     test_ranging();
-       "registers":   test_registers();
+@@ -257,6 +261,7 @@
        "snapshot":    test_snapshot();
-+      "snapshot_standby": test_snapshot_standby();
        "tc_level":    test_tc_level();
        "chip_polarity": test_chip_polarity();
 +      "lock":        test_lock();

@@ -1,0 +1,74 @@
+Runs 61 to 65: release 1.5's remaining checks and its bench's snapshot_standby run
+====================================================================================
+
+Release 1.5's layout is unchanged in these runs (DEF md5 ``ff86f821...``, as in runs 56 to 58). Run 61 ran
+the checks that the earlier releases ran once on their GDS; run 62 tried the new bench run on release 1.5's
+RTL and on a copy that carries the sign-off's surviving mutant 5; runs 63 and 64 signed the release off
+again with the new run; run 65 is the landing checks. All runs were made on one machine of 15 cores, several
+side by side.
+
+Run 61: the full deck set, the stricter antenna deck and the straps' end feed
+------------------------------------------------------------------------------
+
+On release 1.5's layout, rebuilt by ``make eco3-gds`` from 4ebd9ae, with the make targets of ab814ae, the
+three side by side (6, 4 and 4 threads):
+
+.. code-block:: text
+
+   make eco3-drc-full THREADS=6         (signoff run signoff/xpdr_eco3.toml -D decks=full --only drc)
+   make eco3-antenna-strict FLOW_THREADS=4
+   make eco3-ir-ends POWER_THREADS=4
+
+The full deck set (main and extra rules and density) took 46 minutes and failed only on the density rules,
+with the same 56 markers in the same 12 rules as releases 1.3 and 1.4 (runs 38a and 53), all minimum
+densities of a block without fill:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 15 items passed, 2741 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (861.60, 616.14) in xpdr
+           fail rule/M1.j, M2.j, M3.j, M4.j, M5.j, TM1.c, TM2.c: 1 marker each (global minimum density)
+           fail rule/M2Fil.h, M3Fil.h, M4Fil.h, M5Fil.h: 12 markers each (800 x 800 um windows)
+
+   Activ      Density % = 31.89%  [Min = 35.00%,  Max = 55.00%]
+   Metal2     Density % = 12.96%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % =  8.68%  [Min = 25.00%,  Max = 70.00%]
+
+Activ rose from 31.79% to 31.89% and Metal2 from 12.82% to 12.96% with the ECO's 911 cells and their wire.
+The stricter antenna deck gave 0 markers in 31 rules in 13 minutes. With each strap fed only at its ends the
+static IR drop is 0.227% (2.72 mV, VSS; VDD 0.213%, 2.56 mV), as on releases 1.3 and 1.4:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1039 s
+           drop/VDD: 0.21333 % (at most 3), 2.56 mV at _45177_ (1483.71, 657.386)
+           drop/VSS: 0.22667 % (at most 3), 2.72 mV at _34555_ (1701.72, 532.61)
+
+Run 62: the snapshot_standby run on the RTL and on mutant 5
+------------------------------------------------------------
+
+The sign-off's draw of 30 mutants over all logic left mutant 5 alive in runs 56 to 58: SNAP0's clock pin
+on the inverted core gated clock. Such an SRAM performs each command at the falling edge after the edge that
+registered it, half a clock early. No bench run accessed a snapshot SRAM in two clocks in a row, and the
+register port cannot: a window read waits for the answer of the last. But the early edge also exists where
+the root gate stops the clock: a write command registered at the last gated edge is performed by the changed
+SRAM before the gate closes, and by the design's only at the first gated edge after the exit, unless a core
+reset in standby clears it first. The new run ``snapshot_standby`` (``doc/verification.rst``, Runs) builds
+that case from the interface page's standby timing.
+
+``tests/run_bench.sh snapshot_standby snapshot`` with ``BENCH_DESIGN=eco/eco3/design.json`` and with a copy of
+it whose sources carry ``.clk (~core_gclk)`` at ``u_snap0``, each in its own build folder (the builds took 23
+to 25 minutes beside run 61):
+
+.. code-block:: text
+
+   RTL        snapshot_standby pass   0.27 s   32 checks, 0 failures, 30651 core clocks
+              snapshot         pass   0.25 s
+   mutant 5   snapshot_standby FAIL   0.16 s   snapshot sample 48 is 0xe73aed08 OKAY, expected 0x1b61f0a6
+                                               snapshot sample 49 is 0xe743ece9 OKAY, expected 0x1b3ff092
+              snapshot         pass   0.18 s
+
+Samples 48 and 49 are word 24, whose write the changed SRAM performed. The first build of the run waited for
+the wrong edge before the STANDBY write, whose handshake then came two core edges before the plan; the run's
+own check reported it (``STANDBY write handshaken at core edge 10047, planned 10049``) on both copies, and
+neither copy saw a difference then.
