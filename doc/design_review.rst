@@ -161,7 +161,7 @@ flow. The table keeps each finding with its fix and the test or run that covers 
      - ``check-views`` and its three misses (pin left out, open TopMetal1, slow model on nominal
        capacitance)
    * - D4
-     - The abstract had no antenna values and left TopMetal1 open over the block, so the chip's nets into our
+     - The abstract had no antenna values and left TopMetal1 open over the block, so the chip's nets into the block's
        inputs could break the antenna rule unseen and the chip's router could use TopMetal1.
      - serious
      - A diode beside the first gate of every input that drives a gate (96), antenna areas on every pin of

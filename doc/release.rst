@@ -109,7 +109,7 @@ What was not run or is open
 * The sign-off's own mean clock arrival of ``core_clk`` is 1.8091 ns, 9.1 ps over the 1.8 ns goal (it was
   1.7992 ns); the project's check, which the goal is measured by, reads 1.745 ns from the flow's
   report. The 10 ps came with the ECO; the router's incremental run routed 299 nets beyond those that the
-  stage changed, and we have not split the rise between clock wires and extraction.
+  stage changed. The rise is not split between clock wires and extraction.
 * Mutant 5 of the all-logic draw survives: SNAP0's clock taken from the inverted core gated clock. The bench
   never accesses a snapshot SRAM in two clocks in a row, where the half-cycle shift would show, and no better
   test or proof was written in this release.
@@ -229,7 +229,7 @@ The two mean-arrival figures count different things (J2). The project's check re
 report: the mean arrival over the 7,679 flip-flop clock pins of ``core_clk`` in the layout tool's timer, on
 the layout tool's extraction with the slow corner's capacitance scaled by 1.12. The sign-off's figure is its
 own mean clock arrival at the registers, on its own extraction and timer. Both read the same constraints
-(the clock port's driving cell and the 5% derates). We have not split the 63 ps between the two extractions,
+(the clock port's driving cell and the 5% derates). The 63 ps are not split between the two extractions,
 the two timers and the sets of sinks; the ECO moved the sign-off's figure by 0.1 ps and the flow's by none.
 
 Checks after the release
@@ -283,7 +283,7 @@ tape-out, with release 1.2's function and ports and three changes to the design:
   LEVEL_THRESH and TC_LEVEL as ordinary function. Release 1.2's ECO patches and its configuration
   ``xpdr-eco1`` stay at commit 4ca7b22, from which release 1.2 rebuilds. The ECO scripts stay for the next
   ECO, which starts from this release's routed database.
-* The clock network is planned (specification, Clocks): our own script builds it from the gates that it
+* The clock network is planned (specification, Clocks): the project's own script builds it from the gates that it
   finds on the clock nets, with inverter levels below the unit gates, the far unit gates halfway along the
   trunk and balance only where a path needs it, in place of the general tree builder.
 * 61 islands of 17 spare cells are placed after global placement, for metal-only fixes (integration notes,

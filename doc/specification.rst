@@ -80,7 +80,7 @@ The ranging code is the T4B code, or the T2B code when selected, of the CCSDS Re
 *Pseudo-Noise (PN) Ranging Systems*. The component sequences and the vote were typed in from
 the standard and have not been checked against its text. :doc:`units/ranging_code` lists them with the checks
 that were made. The code has a range clock of length 2 and five components of lengths 7, 11, 15, 19 and 23,
-which makes 77 phases. We correlate one more, the range clock shifted by half a chip. Its correlation is zero
+which makes 77 phases. The correlator takes one more, the range clock shifted by half a chip. Its correlation is zero
 when the regenerated chip is aligned with the received one, and its sign tells which way the chip NCO has to
 move, so software can close the fine chip-tracking loop from the bank sums while the chip NCO follows the
 carrier's Doppler by itself (carrier aiding). Lane j of ``LANES`` takes phases j, j + LANES, j + 2 LANES and
@@ -92,7 +92,7 @@ Clocks
 
 ``core_clk`` is the ADC sample clock, 140 MHz (7.142 ns). ``axi_clk`` is ``core_clk`` divided by two outside
 the block, so its rising edges coincide with every second ``core_clk`` edge. The divider and the chip's
-buffering put the ``axi_clk`` edge 0 to 0.5 ns after the ``core_clk`` edge at our ports. The constraints
+buffering put the ``axi_clk`` edge 0 to 0.5 ns after the ``core_clk`` edge at the block's ports. The constraints
 carry that window as extra uncertainty between the two clocks, at the end of each crossing that it hurts
 (0.5 ns more setup uncertainty from ``axi_clk`` to ``core_clk``, 0.5 ns more hold uncertainty from
 ``core_clk`` to ``axi_clk``), and the two clocks are timed together, without clock groups. Source latency
@@ -139,7 +139,7 @@ edges in reset. Every clock gate is an ``sg13g2_slgcp_1`` whose test input is dr
 Clock network
 ~~~~~~~~~~~~~
 
-The clock network is built by our own script (``flow/clock_tree.tcl``, sourced by the tree stage) from the
+The clock network is built by the project's own script (``flow/clock_tree.tcl``, sourced by the tree stage) from the
 gates that it finds on the clock nets, and no clock net is left to a general tree builder. Release 1.2's tree
 builder balanced every gated branch against the deepest one: 4,707 buffers drew 10.06 mW, the SRAM clock
 passed 12 cells and the mean register arrival at the slow corner was 2.29 ns on ``core_clk`` and 2.43 ns on
@@ -323,7 +323,7 @@ Power
 
 On the sign-off's workload window at the typical corner the block drew 61.05 mW at release 1.0 (run 15).
 Release 1.1 has to bring this to 52.0 mW or less at the same function, outline and clocks. The table splits
-the 1.0 figure by kind of cell, and the flops' part into clock-pin and data-pin power. We got the split by
+the 1.0 figure by kind of cell, and the flops' part into clock-pin and data-pin power. The split comes from
 timing the same activity a second time with every flop's clock pin held still (``make power-breakdown``).
 
 .. list-table:: Power at release 1.0, run 15
@@ -537,7 +537,7 @@ about 6.6 ns of cell and wire delay.
 
 Port budgets count from the mean clock arrival at the registers. Hold into the SRAM inputs binds at the slow
 corner (up to 1.05 ns on ``A_DIN`` of the 256x64 macro), not only at the fast one (0.41 ns). Hold is
-repaired at both corners, and we budget about two delay cells for each SRAM input, placed outside the halos.
+repaired at both corners, and the plan allows about two delay cells for each SRAM input, placed outside the halos.
 
 Floorplan
 ---------
@@ -584,7 +584,7 @@ The Metal5 straps are 1.4 um wide, each net every 98.28 um, and join the TopMeta
 Each lies midway between two rows' rails, because a strap over a rail blocks that rail's via stack. Over the
 unrotated SRAMs a macro grid of Metal5 straps every 7.56 um crosses their Metal4 supply stripes, and the
 turned SNAP0 joins the TopMetal1 straps with via stacks. The block's supply pins are the TopMetal1 straps.
-The chip's TopMetal2 rails are assumed every 100 um for each net, and their crossings with our straps are the
+The chip's TopMetal2 rails are assumed every 100 um for each net, and their crossings with the block's straps are the
 feed points of the IR-drop analysis, so the 3% limit on each rail is judged against a realistic feed.
 :doc:`integration` gives the drop at that feed and at a sparser one.
 
@@ -769,7 +769,7 @@ is given in :doc:`interface` and :doc:`units/tc_fifo`.
 How the patch reaches the database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No tool computes a functional patch, so we derive one. The patched RTL is synthesized with the released script
+No tool computes a functional patch, so the project derives one. The patched RTL is synthesized with the released script
 and constraints (``build/eco/synth/xpdr.v``, the sign-off's ``files.synth``). ``flow/eco_patch.py`` then reads
 that netlist and the released routed netlist, cuts both at their registers, ports and macros, which keep their
 names, and turns both into one and-inverter graph. ABC's SAT sweeping (``fraig``) merges every pair of nodes

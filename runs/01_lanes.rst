@@ -2,7 +2,7 @@ Choice of LANES from the first synthesis
 ========================================
 
 The plan sets the number of correlator lanes from the first synthesis, to the value that brings the cell
-count nearest the 31,000 cells of the hand-off estimate. We synthesized the whole block at the slow corner
+count nearest the 31,000 cells of the hand-off estimate. The whole block was synthesized at the slow corner
 twice, with LANES = 26 (the planned value) and LANES = 10 (the smallest that still updates all 78 phases in a
 sample's 8 clocks).
 

@@ -4,12 +4,12 @@ Placement timing repair
 The placed design was judged straight after detailed placement, with no timing repair, and read -2.30 ns of
 setup slack at the slow corner (TNS -1,232.5 ns over 1,599 endpoints). Every worst path ran through the
 correlator's dump engine and lane accumulators. That figure said more about the missing repair than about the
-RTL, so we added a repair stage after the scan stitch: repair_design, repair_timing -setup on placement
+RTL, so a repair stage was added after the scan stitch: repair_design, repair_timing -setup on placement
 parasitics at the slow corner, and detailed placement.
 
 The same stage now holds the checks that CI's placed run needs. The SDC is read with every timer warning
 turned into an error (an object that matches nothing gives STA-0363 or STA-0366), check_setup must find no
-unconstrained endpoint, no unclocked register, no loop and no stray generated clock, check_placement and our
+unconstrained endpoint, no unclocked register, no loop and no stray generated clock, check_placement and the project's
 own macro check must pass, and every supply pin of every cell and SRAM must sit on VDD or VSS with both grids
 connected by check_power_grid. The scan stitch reads the SDC through the same check, and detailed placement
 runs the macro and supply checks too. Each check was seen to stop make: a copy of the SDC with one false path

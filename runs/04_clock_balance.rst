@@ -9,7 +9,7 @@ the middle of axi_clk's 0 to 0.5 ns source window. Every register access crosses
 
 The clock stage now builds both trees with leaf clusters of 8 sinks (the library's fanout limit) and
 -max_skew 0.15 ns, then puts a chain of buffers at the axi_clk pin, one at a time, until the mean arrivals at
-the slow corner are within half a buffer. We first tried a single delay cell. sg13g2_dlygate4sd3_1 closed the
+the slow corner are within half a buffer. A single delay cell was tried first. sg13g2_dlygate4sd3_1 closed the
 gap at the slow corner on its own (0.854 to 0.006 ns) but left axi_clk 66 ps late at the fast corner, because a
 delay cell slows down more from fast to slow than the buffers and wires of the core_clk tree do. A chain of
 sg13g2_buf_2 scales like the tree, and it is what the flow uses.

@@ -18,8 +18,8 @@ The sign-off's timing groups disagreed on two points.
            fail setup/func/slow_1p08V_125C: -0.35112 ns (at least 0), u_correlator.u_dump.phase[0]$_DFFE_PP0P_/Q
            to u_correlator.u_dump.hold_q[4]$_DFFE_PP0P_/D; 3 of 15393 endpoints miss, by 0.3974 ns in all
 
-Timing the routed database in our own session with the sign-off's slow SPEF gave its -0.354 ns, and with our
-own extraction +0.143 ns, so the difference was all in the parasitics. The sign-off extracts with the same
+Timing the routed database in a session of the project's own with the sign-off's slow SPEF gave its -0.354 ns, and with the
+project's own extraction +0.143 ns, so the difference was all in the parasitics. The sign-off extracts with the same
 rules and scales capacitance to 1.12 at the slow corner and 0.88 at the fast one. On the failing path an
 sg13g2_a22oi_1 drives 87 fF (78 fF nominal) with a 1.15 ns edge, and the next sg13g2_nand4_1 drives 52 fF, so
 12% more capacitance cost 0.5 ns there. The ports had no buffers because nothing in the flow put one there.

@@ -2,7 +2,7 @@ Run 11: Metal5 straps and input diodes
 ======================================
 
 The review of the landed design found that the core grid had no Metal5 straps, although the specification
-puts them east-west over the core, and that the chip's router would see no gate area behind our input pins.
+puts them east-west over the core, and that the chip's router would see no gate area behind the block's input pins.
 Run 11 is the first layout with both fixes: Metal5 straps 1.4 um wide, each net every 98.28 um, joined to
 the TopMetal1 straps, and an antenna diode beside the gate nearest each input pin, placed before global
 routing (96 diodes; the ten unread inputs drive no gate). The netlist and the floorplan are those of run 08.

@@ -15,5 +15,5 @@ counts the markers by rule. The GDS was the one of run 11, with the 96 input dio
 The run took 24 minutes on 4 threads beside other runs, with the target of commit 5c3b5e7. A first try had
 given KLayout relative report paths, which it takes from the GDS's folder, so it wrote no report and the
 counter failed. The counter also fails on a report with one marker (``make antenna-strict-fails``). The deck
-checks the block alone. The chip's own wires into our pins are judged by the chip's router from the LEF's
+checks the block alone. The chip's own wires into the block's pins are judged by the chip's router from the LEF's
 antenna areas, as the integration notes say.

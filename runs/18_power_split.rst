@@ -2,7 +2,7 @@ Run 18: where the power of release 1.0 goes
 ===========================================
 
 Release 1.1 has to cut the workload window's power at the typical corner from 61.05 mW to 52.0 mW or less.
-Before choosing fixes we split the sign-off's power table of the release layout (the layout of runs 11 to
+Before fixes were chosen, this run split the sign-off's power table of the release layout (the layout of runs 11 to
 16) by kind of cell and by unit. ``make power-breakdown`` times the same activity a second time with every
 flop's clock pin held still, so each unit's flop power divides into clock-pin power and the rest (D-pin
 transitions, outputs, leakage). Its output is ``runs/18_power_breakdown.txt``; the split adds up to the

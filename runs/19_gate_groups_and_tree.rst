@@ -8,7 +8,7 @@ Synthesis now puts at most 8 registers behind an inferred gate, the library's fa
 can drive its group within the limit; it gave 728 gates for 5,576 bits against 958 gates for 5,560. The
 tree stage now builds the trees from ``buf_2`` leaves and ``buf_4`` and ``buf_8`` trunks.
 
-Before that we tried tree settings on the 1.0 placement, judged after the tree with a power estimate
+Before that, tree settings were tried on the 1.0 placement, judged after the tree with a power estimate
 (placement wires and the 1.0 workload activity, which reads about 2 mW above the sign-off):
 
 .. list-table::

@@ -60,5 +60,5 @@ holds it to 53 to 55%; it failed on run 21's netlist:
    FAIL utilization at the floorplan: 55.55% of 2098680 um2 (scan netlist and macros)
 
 Fitting part of the isolation under 55% (the 11 low bits of each accumulator, all bits toggling alike at
-about 0.49 a clock) would have saved about half of its gain; we left it out whole.
+about 0.49 a clock) would have saved about half of its gain; it was left out whole.
 

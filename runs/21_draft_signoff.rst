@@ -1,9 +1,9 @@
 Run 21: the whole plan on a draft of the RTL
 ============================================
 
-With the register block's gates, the load enables and the lane isolation written but not yet landed, we
-built the layout from that working tree (the RTL of commits 5d45ef9 to 2848618, except that ``tc_demod``'s
-stages were enabled by the issue of an operation instead of by the busy sequencer) and ran ``make signoff``
+With the register block's gates, the load enables and the lane isolation written but not yet landed, the
+layout was built from that working tree (the RTL of commits 5d45ef9 to 2848618, except that ``tc_demod``'s
+stages were enabled by the issue of an operation instead of by the busy sequencer), and ``make signoff`` ran
 on it. The first layout of this tree missed hold by 0.007 ns at the fast corner on a snapshot SRAM's data
 input and had one net at a fanout of 9, which led to commit d9936c5. The rebuilt layout passed every check
 of the sign-off but ``record``, which compares the figures with release 1.0's and had to fail on power:

@@ -1,7 +1,7 @@
 Run 37: trials of the planned clock network
 ===========================================
 
-Release 1.3 replaces the general tree builder with a clock network built by our own script. These trials
+Release 1.3 replaces the general tree builder with a clock network built by the project's own script. These trials
 ran the tree stage and the stages after it on one placed database of the folded sources (the flow's stages
 up to timing repair after placement, from commit b8af62d's sources with the new routing layers), each with a
 change to the clock scripts, and measured the routed result. Power is the sign-off's own power analysis of

@@ -35,7 +35,7 @@ Phase detector
 --------------
 
 The detector is ``e = bb_q``, 16 bits signed. With the carrier at phase error phi and amplitude A on the
-baseband, ``bb_q = A sin(phi)``, and the loop drives it to zero with the carrier on +I. We use Q alone
+baseband, ``bb_q = A sin(phi)``, and the loop drives it to zero with the carrier on +I. The loop uses Q alone
 because it has a single stable point: Q x sign(I) would also hold the carrier on -I, where the turnaround
 and the telecommand would see an inverted carrier. Normalizing by I would need a divider and blows up
 during acquisition when I averages zero. The price is that the loop gain is proportional to A, so the gains
@@ -97,7 +97,7 @@ Each 16-bit register holds a 10-bit unsigned mantissa in bits [9:0] and a 6-bit 
 
 ``K = mantissa x 2^(E - shift)``, with E = 5 for K1, -6 for K2 and -18 for K3.
 
-Shift 0 gives the largest gain of each path (1023 x 32, 1023 / 64 and 1023 / 2^18). We design the closed
+Shift 0 gives the largest gain of each path (1023 x 32, 1023 / 64 and 1023 / 2^18). The design takes the closed
 loop with the characteristic polynomial (s^2 + 2 zeta w s + w^2)(s + w), so a = 1 + 2 zeta and the noise
 bandwidth is ``B_L = w a (a^2 + a - 1) / (4 (a^2 - 1))``. With the update period T = 8 / 140 MHz, the carrier
 amplitude A in baseband LSBs and kappa = 2 pi 140 MHz / 2^40 rad/s per F LSB, the gains are:
@@ -283,8 +283,7 @@ They are tests in ``model/tests/test_carrier.py``.
 
 The 100 Hz loop pulls the carrier in once the sweep has come within about 20 Hz of it, rings through a
 pull-in transient of about 1 rad with the sweep already stopped, and is within 0.15 rad 0.22 s after the
-start. We start that
-run 100 Hz below the carrier so that it finishes in about 20 s of Python. The wide setting acquires in
+start. That run starts 100 Hz below the carrier so that it finishes in about 20 s of Python. The wide setting acquires in
 about 1.2 million clocks and is meant for the RTL testbench. With a 250 kHz limit a full sweep at
 500 Hz/s would take 1,000 s, which is why acquisition at that bandwidth relies on the Doppler prediction
 through F_LOAD.

@@ -56,7 +56,7 @@ misses every second sample. A positive offset f (IF above 105 MHz) appears at +f
 Rotation
 --------
 
-We fold the quarter-turn sequence and the NCO rotation into one table address, so the sample is
+The unit folds the quarter-turn sequence and the NCO rotation into one table address, so the sample is
 multiplied once by a complex coefficient and needs no sign step of its own. For the sample registered at
 clock edge n (edges counted from 1 after reset release), with the ``nco_phase`` value registered at the
 same edge, the table address is
@@ -110,7 +110,7 @@ Hold interpolator
 -----------------
 
 The missing I or Q sample takes the value of the previous one, the first interpolation technique of the
-thesis, section 3.2 (its equations 3.11 to 3.13). We apply it after the rotation, as the two-tap filter
+thesis, section 3.2 (its equations 3.11 to 3.13). The unit applies it after the rotation, as the two-tap filter
 
    y[n] = m[n] + m[n - 1]   (taps 1, 1, no rounding, 15 bits, at most +/-16,376),
 
@@ -121,7 +121,7 @@ The interpolator also realigns I and Q in time. Without it, I and Q of one outpu
 clock apart, which shows up as an image of a tone at f at fs/2 - f in the rotated stream. The hold puts a
 zero at fs/2, and both components see the same filter, so both are delayed by half a clock and stay in
 quadrature. The thesis' second technique (section 3.3) sets the missing sample to zero instead. It halves
-the gain and leaves the image to the CIC alone, so we do not use it. For a tone at offset f the image
+the gain and leaves the image to the CIC alone, so the unit does not use it. For a tone at offset f the image
 at the interpolator output is tan(pi f / fs) of the tone:
 
 .. list-table:: Image rejection

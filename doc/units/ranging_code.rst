@@ -88,7 +88,7 @@ one. After reset every register holds chip 0 in bit 0.
      - quadrature range clock, see below
 
 The correlator accumulates every phase with acc += replica ? -sample : +sample. A peak at phase p of
-component n means that the received component runs p chips ahead of phase 0 of our generator.
+component n means that the received component runs p chips ahead of phase 0 of the unit's generator.
 
 Chip NCO and carrier aiding
 ---------------------------
@@ -128,7 +128,7 @@ delayed range clock is still chip s, so bit 77 = R1[0]. In the first half (MSB =
 for a range clock of period 2 is the inverse, so bit 77 = NOT R1[0]. In short, bit 77 = R1[0] XNOR MSB.
 
 The range clock is a square wave of period two chips, so its correlation with a copy delayed by d chips is
-``1 - 2 abs(d)`` for ``abs(d) <= 1``. Let the received range clock lag our phase 0 by tau chips. The correlation Z0 of phase 0
+``1 - 2 abs(d)`` for ``abs(d) <= 1``. Let the received range clock lag the unit's phase 0 by tau chips. The correlation Z0 of phase 0
 is ``1 - 2 abs(tau)``, and the correlation Z77 of the quadrature replica is ``2 tau`` for ``abs(tau) <= 1/2``. Z77 is therefore
 zero when the regenerated chip is aligned. When Z77 has the sign of Z0, the received code lags, and the chip
 NCO must be retarded (a lower ``chip_rate`` for a while). When the signs differ it must be advanced. For small

@@ -11,7 +11,7 @@ Everything after the decimator runs on one time-shared datapath: one 33-bit adde
 structure follows the BPSK telecommand demodulator thesis: the interpolation and its parameters (basepoint
 and fractional interval) in sections 5.2 and 5.3, the Farrow structure in section 5.4 (equation 5.26), the
 rectangular-pulse matched filter in chapter 4, and the digital Costas loop in chapter 6. The thesis estimates
-timing with the Oerder and Meyr block estimator (section 5.1). We use the Gardner detector in a feedback loop
+timing with the Oerder and Meyr block estimator (section 5.1). The unit uses the Gardner detector in a feedback loop
 instead, because it needs no block memory and settles in a few bits.
 
 Every requantization rounds half up and saturates (``requant`` of the model's fixed-point functions) unless

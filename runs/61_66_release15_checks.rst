@@ -1,10 +1,10 @@
-Runs 61 to 65: release 1.5's remaining checks and its bench's snapshot_standby run
-====================================================================================
+Runs 61 to 66: release 1.5's remaining checks and the snapshot run's standby case
+===================================================================================
 
 Release 1.5's layout is unchanged in these runs (DEF md5 ``ff86f821...``, as in runs 56 to 58). Run 61 ran
-the checks that the earlier releases ran once on their GDS; run 62 tried the new bench run on release 1.5's
-RTL and on a copy that carries the sign-off's surviving mutant 5; runs 63 and 64 signed the release off
-again with the new run; run 65 is the landing checks. All runs were made on one machine of 15 cores, several
+the checks that the earlier releases ran once on their GDS; run 62 tried a new bench case on release 1.5's
+RTL and on a copy that carries the sign-off's surviving mutant 5; runs 63 to 65 signed the release off again
+with it; run 66 is the landing checks. All runs were made on one machine of 15 cores, several
 side by side.
 
 Run 61: the full deck set, the stricter antenna deck and the straps' end feed
@@ -44,8 +44,8 @@ static IR drop is 0.227% (2.72 mV, VSS; VDD 0.213%, 2.56 mV), as on releases 1.3
            drop/VDD: 0.21333 % (at most 3), 2.56 mV at _45177_ (1483.71, 657.386)
            drop/VSS: 0.22667 % (at most 3), 2.72 mV at _34555_ (1701.72, 532.61)
 
-Run 62: the snapshot_standby run on the RTL and on mutant 5
-------------------------------------------------------------
+Run 62: the standby case on the RTL and on mutant 5
+---------------------------------------------------
 
 The sign-off's draw of 30 mutants over all logic left mutant 5 alive in runs 56 to 58: SNAP0's clock pin
 on the inverted core gated clock. Such an SRAM performs each command at the falling edge after the edge that
@@ -53,12 +53,13 @@ registered it, half a clock early. No bench run accessed a snapshot SRAM in two 
 register port cannot: a window read waits for the answer of the last. But the early edge also exists where
 the root gate stops the clock: a write command registered at the last gated edge is performed by the changed
 SRAM before the gate closes, and by the design's only at the first gated edge after the exit, unless a core
-reset in standby clears it first. The new run ``snapshot_standby`` (``doc/verification.rst``, Runs) builds
-that case from the interface page's standby timing.
+reset in standby clears it first. The bench case built from the interface page's standby timing: a capture,
+a STANDBY write handshaken so that the last gated edge registers the write of SNAP0 word 24, a core reset in
+standby, the exit, and all 1,024 samples read back (the verification page, Runs, ``snapshot``).
 
-``tests/run_bench.sh snapshot_standby snapshot`` with ``BENCH_DESIGN=eco/eco3/design.json`` and with a copy of
-it whose sources carry ``.clk (~core_gclk)`` at ``u_snap0``, each in its own build folder (the builds took 23
-to 25 minutes beside run 61):
+First as a run of its own, ``snapshot_standby`` (ab814ae), with ``tests/run_bench.sh snapshot_standby
+snapshot`` and ``BENCH_DESIGN=eco/eco3/design.json``, and the same on a copy whose sources carry ``.clk
+(~core_gclk)`` at ``u_snap0``, each in its own build folder (the builds took 23 to 25 minutes beside run 61):
 
 .. code-block:: text
 
@@ -72,3 +73,22 @@ Samples 48 and 49 are word 24, whose write the changed SRAM performed. The first
 the wrong edge before the STANDBY write, whose handshake then came two core edges before the plan; the run's
 own check reported it (``STANDBY write handshaken at core edge 10047, planned 10049``) on both copies, and
 neither copy saw a difference then.
+
+The sign-off allows twelve bench runs at most (run 63a below), so 76e7104 made the case the second part of
+the ``snapshot`` run: the case starts again from the power-on reset, so that the model's stream applies, and
+a third capture takes the place of the first two; the SRAMs keep the first part's words. Again on both copies:
+
+.. code-block:: text
+
+   RTL        snapshot pass   0.25 s   68 checks, 0 failures, 53299 core clocks, 41 AXI writes, 2066 AXI reads
+   mutant 5   snapshot FAIL   0.24 s   snapshot sample 48 is 0x1b61f0a6 OKAY, expected 0xe735eca2
+                                       snapshot sample 49 is 0x1b3ff092 OKAY, expected 0xe6b7ecfe
+
+Attempts 63a, 64a and 64b at ab814ae
+------------------------------------
+
+``make signoff THREADS=6`` from a clean clone (63a) failed the design check, ``bench/runs: 13 runs (at most
+12)``, and was stopped with the release run beside it (64b). ``signoff run ... --release --record`` (64a) was
+refused at once: ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your
+own``. The layouts of 63a and 64a had DEF md5 ``ff86f821...``; 64b was stopped before its layout was
+written.
