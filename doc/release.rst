@@ -45,7 +45,25 @@ through the shifter), so the level register and its path stay as they were and t
 
 Signed off by run 56 (``make signoff`` at 5ed38c7: SIGNOFF PASS with 31 checks, every project check and the
 views passing) and run 58 (``signoff run signoff/xpdr_eco3.toml --release`` at 5ed38c7: SIGNOFF PASS with 32
-checks, the four planted faults caught), both from clean checkouts, with record run 57 (76ef80e). The run record "Runs 55 to 60: release 1.5" gives the path to the layout.
+checks, the four planted faults caught), both from clean checkouts, with record run 57 (76ef80e). The run
+record "Runs 55 to 60: release 1.5" gives the path to the layout.
+
+Commit 76e7104 adds a case to release 1.5's bench and changes no RTL or layout file. The sign-off's draw of
+30 mutants over all logic had left mutant 5 alive: SNAP0's clock pin on the inverted core gated clock, so
+that the SRAM performs each command half a clock early. The ``snapshot`` run now starts its case again after
+its first part and pauses a third capture by standby so that the last edge that the root gate passes
+registers the write of SNAP0 word 24; a core reset in standby then clears that command, and the word must
+keep its old value (snapshot page, Reset). The changed SRAM has written it before the gate closed, so the run
+fails on it (run 62). Run 63 (``make signoff`` at 76e7104, clean checkout, DEF md5 ``ff86f821...`` as before)
+ended in SIGNOFF PASS with 31 checks, every project check and the views passing, and mutants 30 of 30
+caught (mutant 5 by ``test=snapshot``) and 18 of 20 in control logic (91 and 108, proved). Run 64
+(``signoff run signoff/xpdr_eco3.toml --release`` at 76e7104, clean checkout) ended in SIGNOFF PASS with 32
+checks, the four planted faults caught and the record's 21 figures matched.
+
+Run 61 ran the checks that the earlier releases ran once on their GDS: the kit's extra rules gave no marker,
+the density rules the same 56 minimum-density markers in the same 12 rules as releases 1.3 and 1.4 (Activ
+31.89%, Metal2 12.96%), the stricter antenna deck 0 markers in 31 rules, and the IR drop with each strap fed
+only at its ends 0.227% (2.72 mV). The run record "Runs 61 to 66" gives the commands and excerpts.
 
 .. image:: xpdr_eco3_layout.png
    :width: 640
@@ -89,13 +107,19 @@ Figures
      - 0.095% (1.14 mV)
    * - DRC, LVS, antennas
      - clean
-     - clean (the sign-off's main deck, LVS and antenna check)
+     - clean (the sign-off's main deck, LVS and antenna check); extra rules 0 markers, density the same 56
+       markers, stricter antenna deck 0 markers (run 61)
+   * - IR drop, fed at the straps' ends only
+     - 0.227% (2.72 mV)
+     - 0.227% (2.72 mV) (run 61)
    * - bench, coverage
      - 11 runs; 98.8% lines, 97.1% branches
-     - 12 runs with ``lock``, on the RTL and both netlists; 98.8% lines, 97.1% branches
+     - 12 runs with ``lock``, on the RTL and both netlists; 98.8% lines, 97.1% branches; the same with the
+       snapshot run's standby case (run 63)
    * - mutants
      - 30 of 30, 18 of 20 (survivors 91 and 108, proved)
-     - 29 of 30, 18 of 20 (survivors 5, 91 and 108)
+     - 29 of 30, 18 of 20 (survivors 5, 91 and 108); 30 of 30, 18 of 20 (91 and 108) with the standby case
+       (run 63)
    * - scan
      - 8 chains, 8,045 flops
      - 8 chains, 8,047 flops
@@ -110,10 +134,12 @@ What was not run or is open
   1.7992 ns); the project's check, which the goal is measured by, reads 1.745 ns from the flow's
   report. The 10 ps came with the ECO; the router's incremental run routed 299 nets beyond those that the
   stage changed. The rise is not split between clock wires and extraction.
-* Mutant 5 of the all-logic draw survives: SNAP0's clock taken from the inverted core gated clock. The bench
-  never accesses a snapshot SRAM in two clocks in a row, where the half-cycle shift would show, and no better
-  test or proof was written in this release.
-* The bench's twelve runs take 48.8 s together, over the 40 s asked; release 1.4's eleven took 45.3 s.
+* At 5ed38c7 mutant 5 of the all-logic draw survived: SNAP0's clock taken from the inverted core gated clock.
+  The bench then never accessed a snapshot SRAM in two clocks in a row nor stopped the clock on a pending
+  write. The standby case of 76e7104 catches it (runs 62 and 63).
+* The bench's twelve runs took 41 and 45 s together in the sign-off of runs 56 and 58, and 45 s in run 63 with
+  the standby case, over the 40 s asked; release 1.4's eleven took 45.3 s.
+* The 56 minimum-density markers of a block without fill stand, as on every earlier release (run 61).
 * The bench does not see the SRAM macros' inputs (the sign-off refuses a bench that reaches inside the
   design); ``make check-reset-edges`` covers them structurally on the routed netlist.
 * The paths from the reset synchronizer through the clear pins to the SRAM inputs are bounded only by the

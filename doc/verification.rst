@@ -607,7 +607,11 @@ the clock: a write command registered at the last gated edge is then performed b
 where the design performs it only at the first gated edge after the exit, or never, if a core reset in
 standby clears it first. The second part of the ``snapshot`` run builds that case from the interface page's
 standby timing. On a copy of release 1.5's sources with the inverted clock at ``u_snap0`` it fails on word
-24 (samples 48 and 49 hold the third capture's samples), and it passes on release 1.5's RTL (run 62).
+24 (samples 48 and 49 hold the third capture's samples), and it passes on release 1.5's RTL (run 62). The
+sign-off's mutant check of run 63 (commit 76e7104) caught mutant 5 with ``test=snapshot``: 30 of the 30
+mutants drawn over all logic and 18 of the 20 drawn in control logic, whose survivors 91 and 108 are proved
+above. The sign-off timed the twelve runs at 45 s in run 63 (41 s in run 56 and 45 s in run 58, before the
+case was added), still over the 40 s asked.
 
 Chip polarity run (release 1.4)
 -------------------------------

@@ -92,3 +92,50 @@ Attempts 63a, 64a and 64b at ab814ae
 refused at once: ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your
 own``. The layouts of 63a and 64a had DEF md5 ``ff86f821...``; 64b was stopped before its layout was
 written.
+
+Run 63: make signoff at 76e7104
+-------------------------------
+
+A fresh clone of 76e7104 with an empty build folder and an empty home folder, ``make signoff THREADS=6``,
+85 minutes beside runs 64 to 66. The layout came out with DEF md5 ``ff86f821...``, as in runs 56 to 58.
+SIGNOFF PASS for ``xpdr-eco3`` with 31 checks; every project check and the views passed, and the record
+check found all 21 figures within reach of run 57's record. ``63_signoff_report.txt`` holds the check lines.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 3366 s
+           note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 4779 s
+           all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+           control: 90 % (at least 70), 18 of 20 caught (3 others proved equivalent, 2 set aside)
+           5,all,caught,test=snapshot,...: u_axi_regs.u_core_regs.u_carrier_page_gate.clk inverted at pin
+             A_CLK of u_snap0.u_macro
+   SIGNOFF PASS xpdr-eco3: 31 passed; not applicable: rebuilt, levels, faults
+   PASS views: 14 files, 207 pins alike in the LEF, the Liberty models and the netlist; each model's port
+     slacks within 10 ps of the flat sign-off's paths
+
+Coverage stayed at 98.81% of lines and 97.13% of branches; the other figures equal run 56's (setup +0.243
+ns, hold +0.049 ns, 46.27 mW, clock arrival 1.745 ns in the flow's report and 1.809 ns in the sign-off's).
+
+Run 66: the landing checks
+--------------------------
+
+``.ci/run`` with ``THREADS=4`` on a fresh clone of 76e7104 with an empty home folder, beside runs 63 to 65:
+14 of 14 steps passed in 28.6 minutes. Release 1.5's sign-off of lock, design and bench passed, with the
+twelve runs at 44 s.
+
+Run 64: the release bars at 76e7104
+-----------------------------------
+
+``make eco3-gds THREADS=6 FLOW_THREADS=6`` and ``signoff run signoff/xpdr_eco3.toml --release -j 6`` in a
+fresh clone of 76e7104 with an empty home folder, 103 minutes beside runs 63, 65 and 66. DEF md5
+``ff86f821...``. SIGNOFF PASS with 32 checks: the four planted faults of release 1.5 caught, mutants 30 of
+30 and 18 of 20, and the 21 figures of run 57's record matched. ``64_release_report.txt`` holds the check
+lines.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 4954 s
+   PASS  faults       4 of 4 items passed, 1016 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS xpdr-eco3: 32 passed; not applicable: rebuilt, levels
