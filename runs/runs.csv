@@ -91,5 +91,5 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc_count,cell_
 64a_release_with_record_refused,2026-12-24,ab814ae,sign-off,,,,,,,"signoff --release --record: SIGNOFF ERROR, the record must be written in a run of its own",61_66_release15_checks.rst
 64b_release_stopped,2026-12-24,ab814ae,sign-off,,,,,,,"signoff --release from a clean clone, stopped with 63a before its layout was written",61_66_release15_checks.rst
 63_release15_signoff_standby_case,2026-12-24,76e7104,sign-off,0.243,0.00,0.049,,0,918417,"make signoff on a clean checkout, SIGNOFF PASS for xpdr-eco3 (31 checks), every project check and the views pass; mutants 30 of 30 (mutant 5 by the snapshot run) and 18 of 20; DEF equal to runs 56 to 58",61_66_release15_checks.rst
-66_ci_landing,2026-12-24,76e7104,placement,,,,,,,"landing checks (.ci/run) from a clean clone with an empty home: 14 of 14 pass in 28.6 minutes beside three sign-off runs",61_66_release15_checks.rst
 64_release15_bars_standby_case,2026-12-24,76e7104,sign-off,0.243,0.00,0.049,,0,918417,"signoff run signoff/xpdr_eco3.toml --release on a clean checkout, SIGNOFF PASS, 32 checks, 4 of 4 faults caught, mutants 30 of 30, record 21 of 21",61_66_release15_checks.rst
+66_ci_landing,2026-12-24,76e7104,placement,,,,,,,"landing checks (.ci/run) from a clean clone with an empty home: 14 of 14 pass in 28.6 minutes beside three sign-off runs",61_66_release15_checks.rst
