@@ -58,12 +58,13 @@ fails on it (run 62). Run 63 (``make signoff`` at 76e7104, clean checkout, DEF m
 ended in SIGNOFF PASS with 31 checks, every project check and the views passing, and mutants 30 of 30
 caught (mutant 5 by ``test=snapshot``) and 18 of 20 in control logic (91 and 108, proved). Run 64
 (``signoff run signoff/xpdr_eco3.toml --release`` at 76e7104, clean checkout) ended in SIGNOFF PASS with 32
-checks, the four planted faults caught and the record's 21 figures matched.
+checks, the four planted faults caught and the record's 21 figures matched. Record run 65 at 76e7104 wrote
+the same 19 figures as run 57, so ``runs/signoff.csv`` is unchanged.
 
 Run 61 ran the checks that the earlier releases ran once on their GDS: the kit's extra rules gave no marker,
 the density rules the same 56 minimum-density markers in the same 12 rules as releases 1.3 and 1.4 (Activ
 31.89%, Metal2 12.96%), the stricter antenna deck 0 markers in 31 rules, and the IR drop with each strap fed
-only at its ends 0.227% (2.72 mV). The run record "Runs 61 to 66" gives the commands and excerpts.
+only at its ends 0.227% (2.72 mV). The run record "Runs 61 to 67" gives the commands and excerpts.
 
 .. image:: xpdr_eco3_layout.png
    :width: 640

@@ -85,11 +85,13 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc_count,cell_
 58_release15_bars,2026-12-23,5ed38c7,sign-off,0.243,0.00,0.049,,0,918417,"release 1.5: signoff run signoff/xpdr_eco3.toml --release on a clean checkout, SIGNOFF PASS, 32 checks, 4 of 4 faults caught, record 21 of 21",55_59_release15.rst
 59_ci_landing,2026-12-23,76ef80e,placement,,,,,,,"landing checks (.ci/run) from a clean clone with an empty home: 14 of 14 pass in 20.5 minutes beside two sign-off runs",55_59_release15.rst
 60_ci_landing,2026-12-23,2322a12,placement,,,,,,,"landing checks (.ci/run) from a clean clone with an empty home: 14 of 14 pass in 18.2 minutes on a quiet machine",55_59_release15.rst
-61_release15_side_checks,2026-12-24,ab814ae,sign-off,,,,,56,918417,"release 1.5's GDS: full deck set 0 markers of the main and extra rules and the same 56 minimum-density markers; stricter antenna deck 0 markers in 31 rules; IR drop fed at the straps' ends 0.227% (2.72 mV)",61_66_release15_checks.rst
-62_standby_case_bench,2026-12-24,76e7104,sign-off,,,,,,,"the snapshot run's standby case on release 1.5's RTL passes and on a copy with mutant 5 (SNAP0 on the inverted core gated clock) fails on word 24; first as a run of its own at ab814ae",61_66_release15_checks.rst
-63a_thirteen_runs_refused,2026-12-24,ab814ae,sign-off,,,,,,,"make signoff from a clean clone: the design check failed, 13 bench runs where 12 are allowed; stopped, the case moved into the snapshot run in 76e7104",61_66_release15_checks.rst
-64a_release_with_record_refused,2026-12-24,ab814ae,sign-off,,,,,,,"signoff --release --record: SIGNOFF ERROR, the record must be written in a run of its own",61_66_release15_checks.rst
-64b_release_stopped,2026-12-24,ab814ae,sign-off,,,,,,,"signoff --release from a clean clone, stopped with 63a before its layout was written",61_66_release15_checks.rst
-63_release15_signoff_standby_case,2026-12-24,76e7104,sign-off,0.243,0.00,0.049,,0,918417,"make signoff on a clean checkout, SIGNOFF PASS for xpdr-eco3 (31 checks), every project check and the views pass; mutants 30 of 30 (mutant 5 by the snapshot run) and 18 of 20; DEF equal to runs 56 to 58",61_66_release15_checks.rst
-64_release15_bars_standby_case,2026-12-24,76e7104,sign-off,0.243,0.00,0.049,,0,918417,"signoff run signoff/xpdr_eco3.toml --release on a clean checkout, SIGNOFF PASS, 32 checks, 4 of 4 faults caught, mutants 30 of 30, record 21 of 21",61_66_release15_checks.rst
-66_ci_landing,2026-12-24,76e7104,placement,,,,,,,"landing checks (.ci/run) from a clean clone with an empty home: 14 of 14 pass in 28.6 minutes beside three sign-off runs",61_66_release15_checks.rst
+61_release15_side_checks,2026-12-24,ab814ae,sign-off,,,,,56,918417,"release 1.5's GDS: full deck set 0 markers of the main and extra rules and the same 56 minimum-density markers; stricter antenna deck 0 markers in 31 rules; IR drop fed at the straps' ends 0.227% (2.72 mV)",61_67_release15_checks.rst
+62_standby_case_bench,2026-12-24,76e7104,sign-off,,,,,,,"the snapshot run's standby case on release 1.5's RTL passes and on a copy with mutant 5 (SNAP0 on the inverted core gated clock) fails on word 24; first as a run of its own at ab814ae",61_67_release15_checks.rst
+63a_thirteen_runs_refused,2026-12-24,ab814ae,sign-off,,,,,,,"make signoff from a clean clone: the design check failed, 13 bench runs where 12 are allowed; stopped, the case moved into the snapshot run in 76e7104",61_67_release15_checks.rst
+64a_release_with_record_refused,2026-12-24,ab814ae,sign-off,,,,,,,"signoff --release --record: SIGNOFF ERROR, the record must be written in a run of its own",61_67_release15_checks.rst
+64b_release_stopped,2026-12-24,ab814ae,sign-off,,,,,,,"signoff --release from a clean clone, stopped with 63a before its layout was written",61_67_release15_checks.rst
+63_release15_signoff_standby_case,2026-12-24,76e7104,sign-off,0.243,0.00,0.049,,0,918417,"make signoff on a clean checkout, SIGNOFF PASS for xpdr-eco3 (31 checks), every project check and the views pass; mutants 30 of 30 (mutant 5 by the snapshot run) and 18 of 20; DEF equal to runs 56 to 58",61_67_release15_checks.rst
+64_release15_bars_standby_case,2026-12-24,76e7104,sign-off,0.243,0.00,0.049,,0,918417,"signoff run signoff/xpdr_eco3.toml --release on a clean checkout, SIGNOFF PASS, 32 checks, 4 of 4 faults caught, mutants 30 of 30, record 21 of 21",61_67_release15_checks.rst
+65_release15_record_standby_case,2026-12-24,76e7104,sign-off,0.243,0.00,0.049,,0,918417,"signoff run signoff/xpdr_eco3.toml --record on a clean checkout, SIGNOFF PASS, 30 checks; its 19 figures equal run 57's record, so runs/signoff.csv is unchanged",61_67_release15_checks.rst
+66_ci_landing,2026-12-24,76e7104,placement,,,,,,,"landing checks (.ci/run) from a clean clone with an empty home: 14 of 14 pass in 28.6 minutes beside three sign-off runs",61_67_release15_checks.rst
+67_ci_landing,2026-12-24,fb4bd97,placement,,,,,,,"landing checks (.ci/run) from a clean clone with an empty home: 14 of 14 pass in 20.0 minutes",61_67_release15_checks.rst

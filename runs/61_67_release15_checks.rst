@@ -1,10 +1,10 @@
-Runs 61 to 66: release 1.5's remaining checks and the snapshot run's standby case
+Runs 61 to 67: release 1.5's remaining checks and the snapshot run's standby case
 ===================================================================================
 
 Release 1.5's layout is unchanged in these runs (DEF md5 ``ff86f821...``, as in runs 56 to 58). Run 61 ran
 the checks that the earlier releases ran once on their GDS; run 62 tried a new bench case on release 1.5's
 RTL and on a copy that carries the sign-off's surviving mutant 5; runs 63 to 65 signed the release off again
-with it; run 66 is the landing checks. All runs were made on one machine of 15 cores, several
+with it; runs 66 and 67 are the landing checks. All runs were made on one machine of 15 cores, several
 side by side.
 
 Run 61: the full deck set, the stricter antenna deck and the straps' end feed
@@ -117,6 +117,19 @@ check found all 21 figures within reach of run 57's record. ``63_signoff_report.
 Coverage stayed at 98.81% of lines and 97.13% of branches; the other figures equal run 56's (setup +0.243
 ns, hold +0.049 ns, 46.27 mW, clock arrival 1.745 ns in the flow's report and 1.809 ns in the sign-off's).
 
+Run 65: the record at 76e7104
+-----------------------------
+
+``make eco3-gds THREADS=4 FLOW_THREADS=4`` and ``signoff run signoff/xpdr_eco3.toml --record -j 4`` in a
+fresh clone of 76e7104 with an empty home folder, 138 minutes beside runs 63, 64 and 66: SIGNOFF PASS with
+30 checks (record, faults, rebuilt and levels not applicable). It wrote its 19 figures to
+``runs/signoff.csv`` with the same values as record run 57, so the file did not change.
+
+.. code-block:: text
+
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS xpdr-eco3: 30 passed; not applicable: rebuilt, levels, faults, record
+
 Run 66: the landing checks
 --------------------------
 
@@ -139,3 +152,9 @@ lines.
    PASS  faults       4 of 4 items passed, 1016 s
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS xpdr-eco3: 32 passed; not applicable: rebuilt, levels
+
+Run 67: the landing checks on fb4bd97
+-------------------------------------
+
+``.ci/run`` with its default ``THREADS=8`` on a fresh clone of fb4bd97 with an empty home folder, after
+runs 63 to 65 had ended: 14 of 14 steps passed in 20.0 minutes. Later commits change only the run records.
