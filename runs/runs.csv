@@ -95,3 +95,4 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc_count,cell_
 65_release15_record_standby_case,2026-12-24,76e7104,sign-off,0.243,0.00,0.049,,0,918417,"signoff run signoff/xpdr_eco3.toml --record on a clean checkout, SIGNOFF PASS, 30 checks; its 19 figures equal run 57's record, so runs/signoff.csv is unchanged",61_67_release15_checks.rst
 66_ci_landing,2026-12-24,76e7104,placement,,,,,,,"landing checks (.ci/run) from a clean clone with an empty home: 14 of 14 pass in 28.6 minutes beside three sign-off runs",61_67_release15_checks.rst
 67_ci_landing,2026-12-24,fb4bd97,placement,,,,,,,"landing checks (.ci/run) from a clean clone with an empty home: 14 of 14 pass in 20.0 minutes",61_67_release15_checks.rst
+68_tc_lock_survey,2026-12-24,c25ff30,model,,,,,,,"telecommand model, noise-free: 2 to 8 bits to bit lock at the table's conditions (72 runs); 0 to 53 bits over 10,000 patterns at 6,800 LSB and 6.150 rad, so the page names its pattern (46 bits)",68_tc_lock_survey.rst
